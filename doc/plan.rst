@@ -250,10 +250,16 @@ Top
 Ingress
 ~~~~~~~
 
-Each event stream enters a ``cse_ingress`` at the north pins, a two-entry
-skid buffer whose ready comes from a register. Ready is computed from the
-next occupancy, which lets one event per cycle pass while steering keeps
-up. The streams are ready only while the engine is ready, which means
+Each event stream enters a ``cse_ingress`` at the north pins, a
+three-entry buffer whose ready comes from a register. Ready is computed
+from the occupancy and the cycle's push alone, not from the steering
+stage's pop: the pop follows the crossbar's grant, and a ready that waited
+for it made the longest path of the top (hold compare, arbiter, grant,
+pop, ready; about 30 cells, record *Engine top through global
+placement*). Ready stays high while the entries after the push, counted as
+if nothing were popped, leave room for one more, so the third entry takes
+the event that arrives while ready is still high, and one event per cycle
+passes while steering keeps up. The streams are ready only while the engine is ready, which means
 that every tile has raised ``clear_done`` and the core-side configuration
 copy is valid (see APB slave).
 
@@ -272,7 +278,16 @@ bucket does not request. It moves into its stream's hold queue (four
 entries) in that cycle, with its owner, if the queue has room. Otherwise it
 waits, and only then does its stream stall. Events of other buckets keep
 requesting and pass the held ones. A hold queue does not request while the
-hold is active. After the release a non-empty hold queue requests first,
+hold is active.
+
+Whether the look-up register's event is held is kept in a register of its
+own (``lookup_held``), so that the crossbar request starts from registers
+and not from the bucket compare. The migration controller gives the hold
+as it stands after the coming edge (``hold_active_next`` and the two
+buckets), and the flag is loaded with the compare of the look-up
+register's next event against it. The flag thus equals, in every cycle,
+the compare of the look-up register against the hold, which is the rule
+above; the hold still starts at H. After the release a non-empty hold queue requests first,
 in order, and its stream's look-up register waits until the queue is
 empty. The events of a connection thus keep their order on each stream.
 

@@ -168,6 +168,9 @@ module cse (
   wire         hold_active;
   wire [7:0]   hold_bucket_a;
   wire [7:0]   hold_bucket_b;
+  wire         hold_active_next;
+  wire [7:0]   hold_bucket_a_next;
+  wire [7:0]   hold_bucket_b_next;
   wire         flip;
   wire [23:0]  flip_row;
   wire [2:0]   flip_owner_a;
@@ -192,6 +195,9 @@ module cse (
     .hold_active   (hold_active),
     .hold_bucket_a (hold_bucket_a),
     .hold_bucket_b (hold_bucket_b),
+    .hold_active_next   (hold_active_next),
+    .hold_bucket_a_next (hold_bucket_a_next),
+    .hold_bucket_b_next (hold_bucket_b_next),
     .flip          (flip),
     .flip_row      (flip_row),
     .flip_bucket_a (hold_bucket_a),
@@ -238,6 +244,9 @@ module cse (
     .hold_active   (hold_active),
     .hold_bucket_a (hold_bucket_a),
     .hold_bucket_b (hold_bucket_b),
+    .hold_active_next   (hold_active_next),
+    .hold_bucket_a_next (hold_bucket_a_next),
+    .hold_bucket_b_next (hold_bucket_b_next),
     .flip          (flip),
     .flip_row      (flip_row),
     .flip_owner_a  (flip_owner_a),

@@ -1,7 +1,10 @@
-// Event stream ingress: a two-entry skid buffer at the pins so that ready
+// Event stream ingress: a three-entry buffer at the pins so that ready
 // comes straight from a register. Ready is held low until the engine is
-// ready, and it is computed from the next occupancy, so one event per cycle
-// passes while the steering stage keeps up.
+// ready. It is computed from the occupancy and this cycle's push only, not
+// from the steering stage's pop, so the pop (which comes from the crossbar's
+// grant) ends at the pointers; the third entry covers the event that may
+// arrive while ready is still high, and one event per cycle passes while the
+// steering stage keeps up.
 module cse_ingress (
   input  wire         clk,
   input  wire         rst_n,
@@ -17,59 +20,56 @@ module cse_ingress (
   input  wire         out_pop
 );
 
-  reg [127:0] entry0;
-  reg [127:0] entry1;
-  reg         write_ptr;
-  reg         read_ptr;
+  wire [383:0] entries;
+  reg [2:0]   write_ptr;
+  reg [2:0]   read_ptr;
   reg [1:0]   count;
 
   wire push = evt_valid & evt_ready;
   wire pop = out_pop & out_valid;
 
-  wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
-
-  // occupancy
+  // pointers are one-hot and rotate 001, 010, 100
   always @(posedge clk) begin
     if (!rst_n) begin
       count <= 2'd0;
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
+      write_ptr <= 3'b001;
+      read_ptr <= 3'b001;
       evt_ready <= 1'b0;
     end else begin
-      count <= count_next;
+      count <= count + {1'b0, push} - {1'b0, pop};
       if (push)
-        write_ptr <= ~write_ptr;
+        write_ptr <= {write_ptr[1:0], write_ptr[2]};
       if (pop)
-        read_ptr <= ~read_ptr;
-      evt_ready <= engine_ready & (count_next != 2'd2);
+        read_ptr <= {read_ptr[1:0], read_ptr[2]};
+      // ready while the entries after this cycle's push, counted without its pop,
+      // leave room for one more
+      evt_ready <= engine_ready & ((count + {1'b0, push}) != 2'd3);
     end
   end
 
   // entries
-  wire entry0_clk;
-  wire entry1_clk;
+  genvar i;
+  generate
+    for (i = 0; i < 3; i = i + 1) begin : g_entry
+      wire        entry_clk;
+      reg [127:0] entry;
 
-  cse_clock_gate u_gate_entry0 (
-    .clk     (clk),
-    .en      (push & ~write_ptr),
-    .test_en (scan_en),
-    .gclk    (entry0_clk)
-  );
+      cse_clock_gate u_gate_entry (
+        .clk     (clk),
+        .en      (push & write_ptr[i]),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
 
-  cse_clock_gate u_gate_entry1 (
-    .clk     (clk),
-    .en      (push & write_ptr),
-    .test_en (scan_en),
-    .gclk    (entry1_clk)
-  );
+      always @(posedge entry_clk)
+        entry <= evt_data;
 
-  always @(posedge entry0_clk)
-    entry0 <= evt_data;
-
-  always @(posedge entry1_clk)
-    entry1 <= evt_data;
+      assign entries[128*i +: 128] = entry;
+    end
+  endgenerate
 
   assign out_valid = (count != 2'd0);
-  assign out_data = read_ptr ? entry1 : entry0;
+  assign out_data = (entries[127:0] & {128{read_ptr[0]}}) | (entries[255:128] & {128{read_ptr[1]}}) |
+                    (entries[383:256] & {128{read_ptr[2]}});
 
 endmodule

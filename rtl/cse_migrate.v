@@ -32,6 +32,9 @@ module cse_migrate (
   output reg          hold_active,
   output wire [7:0]   hold_bucket_a,
   output wire [7:0]   hold_bucket_b,
+  output wire         hold_active_next,
+  output wire [7:0]   hold_bucket_a_next,
+  output wire [7:0]   hold_bucket_b_next,
   output reg          flip,
   output reg  [23:0]  flip_row,
   output wire [2:0]   flip_owner_a,
@@ -318,6 +321,13 @@ module cse_migrate (
 
   assign hold_bucket_a = bucket;
   assign hold_bucket_b = partner;
+
+  // The hold as it stands after this edge, for the steering stage's held
+  // flags, which are registers so that the crossbar request does not wait
+  // for the bucket compare.
+  assign hold_active_next = rst_n & (start | (hold_active & (state != S_FLIP)));
+  assign hold_bucket_a_next = start ? cmd_bucket_q : bucket;
+  assign hold_bucket_b_next = start ? {cmd_bucket_q[7:3], partner_index} : partner;
   assign flip_owner_a = target_tile;
   assign flip_owner_b = source_tile;
 

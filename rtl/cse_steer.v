@@ -23,6 +23,9 @@ module cse_steer (
   input  wire         hold_active,
   input  wire [7:0]   hold_bucket_a,
   input  wire [7:0]   hold_bucket_b,
+  input  wire         hold_active_next,
+  input  wire [7:0]   hold_bucket_a_next,
+  input  wire [7:0]   hold_bucket_b_next,
 
   input  wire         flip,
   input  wire [23:0]  flip_row,
@@ -111,10 +114,20 @@ module cse_steer (
       wire [127:0] hq_data;
       wire [2:0]   hq_owner;
 
-      // held by the running migration
+      // held by the running migration: the ingress head against the hold
+      // now, for the wait flag
       wire held_in = hold_active & ((bucket_in == hold_bucket_a) | (bucket_in == hold_bucket_b));
-      wire lookup_held = lookup_valid & hold_active &
-                         ((lookup_bucket == hold_bucket_a) | (lookup_bucket == hold_bucket_b));
+
+      // The lookup register's event held by the running migration, kept in
+      // a register of its own so that the crossbar request starts from
+      // registers. It is loaded with the compare of the lookup register's
+      // next event against the hold after this edge, so it always equals
+      // the compare of the lookup register against the hold now.
+      reg  lookup_held;
+      wire held_next_in = hold_active_next &
+                          ((bucket_in == hold_bucket_a_next) | (bucket_in == hold_bucket_b_next));
+      wire held_next_kept = hold_active_next &
+                            ((lookup_bucket == hold_bucket_a_next) | (lookup_bucket == hold_bucket_b_next));
 
       // owners after a flip in this cycle
       reg [2:0] owner_in_fixed;
@@ -155,11 +168,14 @@ module cse_steer (
         if (!rst_n) begin
           lookup_valid <= 1'b0;
           lookup_waited <= 1'b0;
+          lookup_held <= 1'b0;
         end else if (lookup_free) begin
           lookup_valid <= in_valid[s];
           lookup_waited <= in_valid[s] & held_in;
+          lookup_held <= in_valid[s] & held_next_in;
         end else begin
           lookup_waited <= lookup_waited | lookup_held;
+          lookup_held <= lookup_valid & held_next_kept;
         end
       end
 

@@ -90,7 +90,10 @@ set place_padding 1
 set gates_held_open_modes {func shift capture}
 
 # Timing repair, at the slow corner for setup and at both for hold
+# Repair keeps the clock gates whole: a clone of a phase gate would carry the pin clock without its phase
+# clock, and a clone of a data gate sits away from the branch that the tree built for it.
 set repair_corners {SS FF}
+set repair_setup_options {-skip_gate_cloning}
 set detail_padding 1
 set detail_max_displacement {60 60}
 set slew_margin 20

@@ -167,7 +167,18 @@ proc check_constrained {} {
     if {$unconstrained} { error "unconstrained endpoints" }
 }
 
+# Options of every setup repair: a level may keep repair from cloning its clock gates (repair_setup_options).
+# A cloned gate carries the pin clock but not a generated clock defined on the original gate's output.
+proc repair_setup_options {} {
+    global repair_setup_options
+    if {![info exists repair_setup_options]} { return {} }
+    return $repair_setup_options
+}
+
+# Every stage saves its database with the cells it added on their supplies, by the rules of the power grid
+# stage (none before it).
 proc save_stage {stage} {
     global build_dir
+    global_connect
     write_db $build_dir/$stage.odb
 }

@@ -31,7 +31,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup, then hold at both corners
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[repair_setup_options]
 set_dont_use $hold_dont_use
 
 # Hold repair may need a delay between a port and its port buffer, and it places none beside a cell that it
@@ -40,7 +40,7 @@ set port_buffers [get_cells -quiet *_port_buffer]
 if {[llength $port_buffers]} {
     unset_dont_touch $port_buffers
 }
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -setup_margin $setup_margin {*}[repair_setup_options] -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

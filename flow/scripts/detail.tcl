@@ -79,7 +79,7 @@ estimate_parasitics -placement
 
 # Setup
 # Hold is repaired after the clock tree, once the skew that it is measured against exists.
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[repair_setup_options]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
