@@ -791,6 +791,11 @@ tile run                  checks
 ``+test=random``          random operations, gaps and credit delays
 ========================  ===================================================
 
+In every engine run the event data carry junk while valid is low, and the
+data of a new event settle only in the last quarter of its first cycle.
+An event captured anywhere but at the rising edge of ``clk`` then gives a
+wrong action.
+
 =========================  ============================================
 engine run                 checks
 =========================  ============================================

@@ -35,6 +35,9 @@ module cse_tb_stream #(
   integer stall = 0;
   reg loaded = 1'b0;
   reg offered = 1'b0;
+  real period_ns;
+  real settle_ns;
+  reg [127:0] settled;
 
   wire held_head = data[7:0] == held_a || data[7:0] == held_b;
 
@@ -43,6 +46,9 @@ module cse_tb_stream #(
       test = "workload";
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    settle_ns = 0.75 * period_ns;
     held_taken = 0;
     held_stall = 0;
     for (i = 0; i < DEPTH; i = i + 1)
@@ -54,6 +60,7 @@ module cse_tb_stream #(
         loaded_ok = 1'b1;
     valid = 1'b0;
     data = 128'd0;
+    settled = 128'd0;
     waiting = 1'b1;
     accepted = 0;
     longest_stall = 0;
@@ -124,7 +131,18 @@ module cse_tb_stream #(
       end
     end
     valid <= offered;
-    data <= entry[127:0];
+    settled <= offered ? entry[127:0] : {$urandom, $urandom, $urandom, $urandom};
+  end
+
+  // Only the rising edge may matter. A new event's data carry junk from the
+  // edge until the last quarter of the cycle, and junk stands on the data
+  // while valid is low. An event that waits for ready keeps its data.
+  always @(posedge clk) begin
+    if (!(valid && !ready)) begin
+      data <= {$urandom, $urandom, $urandom, $urandom};
+      #(settle_ns);
+      data <= settled;
+    end
   end
 
 endmodule
