@@ -55,244 +55,244 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 # Bump feed points, written by flow/cse/bumps.tcl from the power grid: do not edit
-# 13 x 3 bumps at 50 um pitch from (30.750, 12.235) um
+# 13 x 3 bumps at 50 um pitch from (30.750, 15.205) um
 [power]
 sources.VDD = [
-    ["M9", 32.313, 7.235],
-    ["M9", 32.313, 12.235],
-    ["M9", 32.313, 17.235],
-    ["M9", 26.063, 7.235],
-    ["M9", 26.063, 12.235],
-    ["M9", 26.063, 17.235],
-    ["M9", 32.313, 107.235],
-    ["M9", 32.313, 112.235],
-    ["M9", 32.313, 117.235],
-    ["M9", 26.063, 107.235],
-    ["M9", 26.063, 112.235],
-    ["M9", 26.063, 117.235],
-    ["M9", 82.313, 57.235],
-    ["M9", 82.313, 62.235],
-    ["M9", 82.313, 67.235],
-    ["M9", 76.063, 57.235],
-    ["M9", 76.063, 62.235],
-    ["M9", 76.063, 67.235],
-    ["M9", 132.313, 7.235],
-    ["M9", 132.313, 12.235],
-    ["M9", 132.313, 17.235],
-    ["M9", 126.063, 7.235],
-    ["M9", 126.063, 12.235],
-    ["M9", 126.063, 17.235],
-    ["M9", 132.313, 107.235],
-    ["M9", 132.313, 112.235],
-    ["M9", 132.313, 117.235],
-    ["M9", 126.063, 107.235],
-    ["M9", 126.063, 112.235],
-    ["M9", 126.063, 117.235],
-    ["M9", 182.313, 57.235],
-    ["M9", 182.313, 62.235],
-    ["M9", 182.313, 67.235],
-    ["M9", 176.063, 57.235],
-    ["M9", 176.063, 62.235],
-    ["M9", 176.063, 67.235],
-    ["M9", 232.313, 7.235],
-    ["M9", 232.313, 12.235],
-    ["M9", 232.313, 17.235],
-    ["M9", 226.063, 7.235],
-    ["M9", 226.063, 12.235],
-    ["M9", 226.063, 17.235],
-    ["M9", 232.313, 107.235],
-    ["M9", 232.313, 112.235],
-    ["M9", 232.313, 117.235],
-    ["M9", 226.063, 107.235],
-    ["M9", 226.063, 112.235],
-    ["M9", 226.063, 117.235],
-    ["M9", 282.313, 57.235],
-    ["M9", 282.313, 62.235],
-    ["M9", 282.313, 67.235],
-    ["M9", 276.063, 57.235],
-    ["M9", 276.063, 62.235],
-    ["M9", 276.063, 67.235],
-    ["M9", 332.313, 7.235],
-    ["M9", 332.313, 12.235],
-    ["M9", 332.313, 17.235],
-    ["M9", 326.063, 7.235],
-    ["M9", 326.063, 12.235],
-    ["M9", 326.063, 17.235],
-    ["M9", 332.313, 107.235],
-    ["M9", 332.313, 112.235],
-    ["M9", 332.313, 117.235],
-    ["M9", 326.063, 107.235],
-    ["M9", 326.063, 112.235],
-    ["M9", 326.063, 117.235],
-    ["M9", 382.313, 57.235],
-    ["M9", 382.313, 62.235],
-    ["M9", 382.313, 67.235],
-    ["M9", 376.063, 57.235],
-    ["M9", 376.063, 62.235],
-    ["M9", 376.063, 67.235],
-    ["M9", 432.313, 7.235],
-    ["M9", 432.313, 12.235],
-    ["M9", 432.313, 17.235],
-    ["M9", 426.063, 7.235],
-    ["M9", 426.063, 12.235],
-    ["M9", 426.063, 17.235],
-    ["M9", 432.313, 107.235],
-    ["M9", 432.313, 112.235],
-    ["M9", 432.313, 117.235],
-    ["M9", 426.063, 107.235],
-    ["M9", 426.063, 112.235],
-    ["M9", 426.063, 117.235],
-    ["M9", 482.313, 57.235],
-    ["M9", 482.313, 62.235],
-    ["M9", 482.313, 67.235],
-    ["M9", 476.063, 57.235],
-    ["M9", 476.063, 62.235],
-    ["M9", 476.063, 67.235],
-    ["M9", 532.313, 7.235],
-    ["M9", 532.313, 12.235],
-    ["M9", 532.313, 17.235],
-    ["M9", 526.063, 7.235],
-    ["M9", 526.063, 12.235],
-    ["M9", 526.063, 17.235],
-    ["M9", 532.313, 107.235],
-    ["M9", 532.313, 112.235],
-    ["M9", 532.313, 117.235],
-    ["M9", 526.063, 107.235],
-    ["M9", 526.063, 112.235],
-    ["M9", 526.063, 117.235],
-    ["M9", 582.313, 57.235],
-    ["M9", 582.313, 62.235],
-    ["M9", 582.313, 67.235],
-    ["M9", 576.063, 57.235],
-    ["M9", 576.063, 62.235],
-    ["M9", 576.063, 67.235],
-    ["M9", 632.313, 7.235],
-    ["M9", 632.313, 12.235],
-    ["M9", 632.313, 17.235],
-    ["M9", 626.063, 7.235],
-    ["M9", 626.063, 12.235],
-    ["M9", 626.063, 17.235],
-    ["M9", 632.313, 107.235],
-    ["M9", 632.313, 112.235],
-    ["M9", 632.313, 117.235],
-    ["M9", 626.063, 107.235],
-    ["M9", 626.063, 112.235],
-    ["M9", 626.063, 117.235],
+    ["M9", 32.313, 10.205],
+    ["M9", 32.313, 15.205],
+    ["M9", 32.313, 20.205],
+    ["M9", 26.063, 10.205],
+    ["M9", 26.063, 15.205],
+    ["M9", 26.063, 20.205],
+    ["M9", 32.313, 110.205],
+    ["M9", 32.313, 115.205],
+    ["M9", 32.313, 120.205],
+    ["M9", 26.063, 110.205],
+    ["M9", 26.063, 115.205],
+    ["M9", 26.063, 120.205],
+    ["M9", 82.313, 60.205],
+    ["M9", 82.313, 65.205],
+    ["M9", 82.313, 70.205],
+    ["M9", 76.063, 60.205],
+    ["M9", 76.063, 65.205],
+    ["M9", 76.063, 70.205],
+    ["M9", 132.313, 10.205],
+    ["M9", 132.313, 15.205],
+    ["M9", 132.313, 20.205],
+    ["M9", 126.063, 10.205],
+    ["M9", 126.063, 15.205],
+    ["M9", 126.063, 20.205],
+    ["M9", 132.313, 110.205],
+    ["M9", 132.313, 115.205],
+    ["M9", 132.313, 120.205],
+    ["M9", 126.063, 110.205],
+    ["M9", 126.063, 115.205],
+    ["M9", 126.063, 120.205],
+    ["M9", 182.313, 60.205],
+    ["M9", 182.313, 65.205],
+    ["M9", 182.313, 70.205],
+    ["M9", 176.063, 60.205],
+    ["M9", 176.063, 65.205],
+    ["M9", 176.063, 70.205],
+    ["M9", 232.313, 10.205],
+    ["M9", 232.313, 15.205],
+    ["M9", 232.313, 20.205],
+    ["M9", 226.063, 10.205],
+    ["M9", 226.063, 15.205],
+    ["M9", 226.063, 20.205],
+    ["M9", 232.313, 110.205],
+    ["M9", 232.313, 115.205],
+    ["M9", 232.313, 120.205],
+    ["M9", 226.063, 110.205],
+    ["M9", 226.063, 115.205],
+    ["M9", 226.063, 120.205],
+    ["M9", 282.313, 60.205],
+    ["M9", 282.313, 65.205],
+    ["M9", 282.313, 70.205],
+    ["M9", 276.063, 60.205],
+    ["M9", 276.063, 65.205],
+    ["M9", 276.063, 70.205],
+    ["M9", 332.313, 10.205],
+    ["M9", 332.313, 15.205],
+    ["M9", 332.313, 20.205],
+    ["M9", 326.063, 10.205],
+    ["M9", 326.063, 15.205],
+    ["M9", 326.063, 20.205],
+    ["M9", 332.313, 110.205],
+    ["M9", 332.313, 115.205],
+    ["M9", 332.313, 120.205],
+    ["M9", 326.063, 110.205],
+    ["M9", 326.063, 115.205],
+    ["M9", 326.063, 120.205],
+    ["M9", 382.313, 60.205],
+    ["M9", 382.313, 65.205],
+    ["M9", 382.313, 70.205],
+    ["M9", 376.063, 60.205],
+    ["M9", 376.063, 65.205],
+    ["M9", 376.063, 70.205],
+    ["M9", 432.313, 10.205],
+    ["M9", 432.313, 15.205],
+    ["M9", 432.313, 20.205],
+    ["M9", 426.063, 10.205],
+    ["M9", 426.063, 15.205],
+    ["M9", 426.063, 20.205],
+    ["M9", 432.313, 110.205],
+    ["M9", 432.313, 115.205],
+    ["M9", 432.313, 120.205],
+    ["M9", 426.063, 110.205],
+    ["M9", 426.063, 115.205],
+    ["M9", 426.063, 120.205],
+    ["M9", 482.313, 60.205],
+    ["M9", 482.313, 65.205],
+    ["M9", 482.313, 70.205],
+    ["M9", 476.063, 60.205],
+    ["M9", 476.063, 65.205],
+    ["M9", 476.063, 70.205],
+    ["M9", 532.313, 10.205],
+    ["M9", 532.313, 15.205],
+    ["M9", 532.313, 20.205],
+    ["M9", 526.063, 10.205],
+    ["M9", 526.063, 15.205],
+    ["M9", 526.063, 20.205],
+    ["M9", 532.313, 110.205],
+    ["M9", 532.313, 115.205],
+    ["M9", 532.313, 120.205],
+    ["M9", 526.063, 110.205],
+    ["M9", 526.063, 115.205],
+    ["M9", 526.063, 120.205],
+    ["M9", 582.313, 60.205],
+    ["M9", 582.313, 65.205],
+    ["M9", 582.313, 70.205],
+    ["M9", 576.063, 60.205],
+    ["M9", 576.063, 65.205],
+    ["M9", 576.063, 70.205],
+    ["M9", 632.313, 10.205],
+    ["M9", 632.313, 15.205],
+    ["M9", 632.313, 20.205],
+    ["M9", 626.063, 10.205],
+    ["M9", 626.063, 15.205],
+    ["M9", 626.063, 20.205],
+    ["M9", 632.313, 110.205],
+    ["M9", 632.313, 115.205],
+    ["M9", 632.313, 120.205],
+    ["M9", 626.063, 110.205],
+    ["M9", 626.063, 115.205],
+    ["M9", 626.063, 120.205],
 ]
 sources.VSS = [
-    ["M9", 35.438, 57.235],
-    ["M9", 35.438, 62.235],
-    ["M9", 35.438, 67.235],
-    ["M9", 29.188, 57.235],
-    ["M9", 29.188, 62.235],
-    ["M9", 29.188, 67.235],
-    ["M9", 85.438, 7.235],
-    ["M9", 85.438, 12.235],
-    ["M9", 85.438, 17.235],
-    ["M9", 79.188, 7.235],
-    ["M9", 79.188, 12.235],
-    ["M9", 79.188, 17.235],
-    ["M9", 85.438, 107.235],
-    ["M9", 85.438, 112.235],
-    ["M9", 85.438, 117.235],
-    ["M9", 79.188, 107.235],
-    ["M9", 79.188, 112.235],
-    ["M9", 79.188, 117.235],
-    ["M9", 135.438, 57.235],
-    ["M9", 135.438, 62.235],
-    ["M9", 135.438, 67.235],
-    ["M9", 129.188, 57.235],
-    ["M9", 129.188, 62.235],
-    ["M9", 129.188, 67.235],
-    ["M9", 185.438, 7.235],
-    ["M9", 185.438, 12.235],
-    ["M9", 185.438, 17.235],
-    ["M9", 179.188, 7.235],
-    ["M9", 179.188, 12.235],
-    ["M9", 179.188, 17.235],
-    ["M9", 185.438, 107.235],
-    ["M9", 185.438, 112.235],
-    ["M9", 185.438, 117.235],
-    ["M9", 179.188, 107.235],
-    ["M9", 179.188, 112.235],
-    ["M9", 179.188, 117.235],
-    ["M9", 235.438, 57.235],
-    ["M9", 235.438, 62.235],
-    ["M9", 235.438, 67.235],
-    ["M9", 229.188, 57.235],
-    ["M9", 229.188, 62.235],
-    ["M9", 229.188, 67.235],
-    ["M9", 285.438, 7.235],
-    ["M9", 285.438, 12.235],
-    ["M9", 285.438, 17.235],
-    ["M9", 279.188, 7.235],
-    ["M9", 279.188, 12.235],
-    ["M9", 279.188, 17.235],
-    ["M9", 285.438, 107.235],
-    ["M9", 285.438, 112.235],
-    ["M9", 285.438, 117.235],
-    ["M9", 279.188, 107.235],
-    ["M9", 279.188, 112.235],
-    ["M9", 279.188, 117.235],
-    ["M9", 335.438, 57.235],
-    ["M9", 335.438, 62.235],
-    ["M9", 335.438, 67.235],
-    ["M9", 329.188, 57.235],
-    ["M9", 329.188, 62.235],
-    ["M9", 329.188, 67.235],
-    ["M9", 385.438, 7.235],
-    ["M9", 385.438, 12.235],
-    ["M9", 385.438, 17.235],
-    ["M9", 379.188, 7.235],
-    ["M9", 379.188, 12.235],
-    ["M9", 379.188, 17.235],
-    ["M9", 385.438, 107.235],
-    ["M9", 385.438, 112.235],
-    ["M9", 385.438, 117.235],
-    ["M9", 379.188, 107.235],
-    ["M9", 379.188, 112.235],
-    ["M9", 379.188, 117.235],
-    ["M9", 435.438, 57.235],
-    ["M9", 435.438, 62.235],
-    ["M9", 435.438, 67.235],
-    ["M9", 429.188, 57.235],
-    ["M9", 429.188, 62.235],
-    ["M9", 429.188, 67.235],
-    ["M9", 485.438, 7.235],
-    ["M9", 485.438, 12.235],
-    ["M9", 485.438, 17.235],
-    ["M9", 479.188, 7.235],
-    ["M9", 479.188, 12.235],
-    ["M9", 479.188, 17.235],
-    ["M9", 485.438, 107.235],
-    ["M9", 485.438, 112.235],
-    ["M9", 485.438, 117.235],
-    ["M9", 479.188, 107.235],
-    ["M9", 479.188, 112.235],
-    ["M9", 479.188, 117.235],
-    ["M9", 535.438, 57.235],
-    ["M9", 535.438, 62.235],
-    ["M9", 535.438, 67.235],
-    ["M9", 529.188, 57.235],
-    ["M9", 529.188, 62.235],
-    ["M9", 529.188, 67.235],
-    ["M9", 585.438, 7.235],
-    ["M9", 585.438, 12.235],
-    ["M9", 585.438, 17.235],
-    ["M9", 579.188, 7.235],
-    ["M9", 579.188, 12.235],
-    ["M9", 579.188, 17.235],
-    ["M9", 585.438, 107.235],
-    ["M9", 585.438, 112.235],
-    ["M9", 585.438, 117.235],
-    ["M9", 579.188, 107.235],
-    ["M9", 579.188, 112.235],
-    ["M9", 579.188, 117.235],
-    ["M9", 635.438, 57.235],
-    ["M9", 635.438, 62.235],
-    ["M9", 635.438, 67.235],
-    ["M9", 629.188, 57.235],
-    ["M9", 629.188, 62.235],
-    ["M9", 629.188, 67.235],
+    ["M9", 35.438, 60.205],
+    ["M9", 35.438, 65.205],
+    ["M9", 35.438, 70.205],
+    ["M9", 29.188, 60.205],
+    ["M9", 29.188, 65.205],
+    ["M9", 29.188, 70.205],
+    ["M9", 85.438, 10.205],
+    ["M9", 85.438, 15.205],
+    ["M9", 85.438, 20.205],
+    ["M9", 79.188, 10.205],
+    ["M9", 79.188, 15.205],
+    ["M9", 79.188, 20.205],
+    ["M9", 85.438, 110.205],
+    ["M9", 85.438, 115.205],
+    ["M9", 85.438, 120.205],
+    ["M9", 79.188, 110.205],
+    ["M9", 79.188, 115.205],
+    ["M9", 79.188, 120.205],
+    ["M9", 135.438, 60.205],
+    ["M9", 135.438, 65.205],
+    ["M9", 135.438, 70.205],
+    ["M9", 129.188, 60.205],
+    ["M9", 129.188, 65.205],
+    ["M9", 129.188, 70.205],
+    ["M9", 185.438, 10.205],
+    ["M9", 185.438, 15.205],
+    ["M9", 185.438, 20.205],
+    ["M9", 179.188, 10.205],
+    ["M9", 179.188, 15.205],
+    ["M9", 179.188, 20.205],
+    ["M9", 185.438, 110.205],
+    ["M9", 185.438, 115.205],
+    ["M9", 185.438, 120.205],
+    ["M9", 179.188, 110.205],
+    ["M9", 179.188, 115.205],
+    ["M9", 179.188, 120.205],
+    ["M9", 235.438, 60.205],
+    ["M9", 235.438, 65.205],
+    ["M9", 235.438, 70.205],
+    ["M9", 229.188, 60.205],
+    ["M9", 229.188, 65.205],
+    ["M9", 229.188, 70.205],
+    ["M9", 285.438, 10.205],
+    ["M9", 285.438, 15.205],
+    ["M9", 285.438, 20.205],
+    ["M9", 279.188, 10.205],
+    ["M9", 279.188, 15.205],
+    ["M9", 279.188, 20.205],
+    ["M9", 285.438, 110.205],
+    ["M9", 285.438, 115.205],
+    ["M9", 285.438, 120.205],
+    ["M9", 279.188, 110.205],
+    ["M9", 279.188, 115.205],
+    ["M9", 279.188, 120.205],
+    ["M9", 335.438, 60.205],
+    ["M9", 335.438, 65.205],
+    ["M9", 335.438, 70.205],
+    ["M9", 329.188, 60.205],
+    ["M9", 329.188, 65.205],
+    ["M9", 329.188, 70.205],
+    ["M9", 385.438, 10.205],
+    ["M9", 385.438, 15.205],
+    ["M9", 385.438, 20.205],
+    ["M9", 379.188, 10.205],
+    ["M9", 379.188, 15.205],
+    ["M9", 379.188, 20.205],
+    ["M9", 385.438, 110.205],
+    ["M9", 385.438, 115.205],
+    ["M9", 385.438, 120.205],
+    ["M9", 379.188, 110.205],
+    ["M9", 379.188, 115.205],
+    ["M9", 379.188, 120.205],
+    ["M9", 435.438, 60.205],
+    ["M9", 435.438, 65.205],
+    ["M9", 435.438, 70.205],
+    ["M9", 429.188, 60.205],
+    ["M9", 429.188, 65.205],
+    ["M9", 429.188, 70.205],
+    ["M9", 485.438, 10.205],
+    ["M9", 485.438, 15.205],
+    ["M9", 485.438, 20.205],
+    ["M9", 479.188, 10.205],
+    ["M9", 479.188, 15.205],
+    ["M9", 479.188, 20.205],
+    ["M9", 485.438, 110.205],
+    ["M9", 485.438, 115.205],
+    ["M9", 485.438, 120.205],
+    ["M9", 479.188, 110.205],
+    ["M9", 479.188, 115.205],
+    ["M9", 479.188, 120.205],
+    ["M9", 535.438, 60.205],
+    ["M9", 535.438, 65.205],
+    ["M9", 535.438, 70.205],
+    ["M9", 529.188, 60.205],
+    ["M9", 529.188, 65.205],
+    ["M9", 529.188, 70.205],
+    ["M9", 585.438, 10.205],
+    ["M9", 585.438, 15.205],
+    ["M9", 585.438, 20.205],
+    ["M9", 579.188, 10.205],
+    ["M9", 579.188, 15.205],
+    ["M9", 579.188, 20.205],
+    ["M9", 585.438, 110.205],
+    ["M9", 585.438, 115.205],
+    ["M9", 585.438, 120.205],
+    ["M9", 579.188, 110.205],
+    ["M9", 579.188, 115.205],
+    ["M9", 579.188, 120.205],
+    ["M9", 635.438, 60.205],
+    ["M9", 635.438, 65.205],
+    ["M9", 635.438, 70.205],
+    ["M9", 629.188, 60.205],
+    ["M9", 629.188, 65.205],
+    ["M9", 629.188, 70.205],
 ]
 # End of bump feed points
