@@ -192,6 +192,16 @@ set_input_delay {*}$sdc_core -max $sdc_phase_outside [get_ports scan_phase*]
 if {$sdc_scan_en_free} {
     set_input_delay {*}$sdc_core -min 0 [get_ports scan_en]
     set_input_delay {*}$sdc_core -max 0 [get_ports scan_en]
+
+    # The flow's sessions keep the shift paths for hold repair only. Their setup is timed in shift mode on the
+    # phase clocks, and at the pin clock here it would spend setup repair on paths that never run at 1 GHz,
+    # among them chains and scan enables that cross into the configuration domain, which runs on phase 0 in
+    # both test modes.
+    set sdc_scan_inputs [get_pins -quiet */SI]
+    if {[llength $sdc_scan_inputs]} {
+        set_false_path -setup -through $sdc_scan_inputs
+    }
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_pclk]
 }
 
 # Scan chains

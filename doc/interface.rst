@@ -121,7 +121,7 @@ Ports of the engine
      - in
      - 2
      - ``clk``
-     - west
+     - north, beside ``clk``
      - Gray-coded shift phase, changes every 1.25 ns during shift
    * - ``scan_in``, ``scan_out``
      - in, out

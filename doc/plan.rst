@@ -587,7 +587,13 @@ Clock gates, banks and the APB domain
 
 Every register group with an enable sits behind a ``cse_clock_gate`` (around
 ``ICGx1_ASAP7_75t_R``) whose test enable is ``scan_en``, and every flop
-shifts. The bank's chip enable is forced low while ``scan_en`` is high to
+shifts. Three groups are the exception and load on plain enables: the
+look-up registers of the steering stage, whose load follows the crossbar's
+grant, and the skid and output registers of each merge half, whose load
+follows ``act_ready`` from the pin. A gate's clock runs ahead of its
+registers' by the branch below it, and after the first clock tree of the
+top these enables missed their gates by 100 to 150 ps (run record *Engine
+top, second pass*). The bank's chip enable is forced low while ``scan_en`` is high to
 keep shifting from writing a bank. In both test modes (``test_mode`` high)
 the mux ``cse_clock_mux`` puts the APB domain on ``clk_ph[0]``. In capture
 the APB registers therefore run at 1.0 GHz, which is why their port budget
@@ -674,11 +680,12 @@ Pins and layers
 =====  =============  ===========================================================
 level  edge           pins
 =====  =============  ===========================================================
-top    north, middle  the three event streams, ``clk``, ``rst_n``
+top    north, middle  the three event streams, ``clk``, ``rst_n``,
+                      ``scan_phase``
 top    south          ``act0_*`` under tiles 1 and 2, ``act1_*`` under tiles 5
                       and 6, ``scan_in`` and ``scan_out`` of each chain under
                       its tile
-top    west           ``apb_*``, ``scan_en``, ``scan_phase``, ``test_mode``
+top    west           ``apb_*``, ``scan_en``, ``test_mode``
 tile   north, M5      operations, credits, drain, configuration, copy port,
                       clock, reset
 tile   south, M5      actions, action credit, scan

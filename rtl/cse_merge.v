@@ -88,39 +88,25 @@ module cse_merge (
     end
   end
 
-  // skid register
-  wire skid_clk;
-
-  cse_clock_gate u_gate_skid (
-    .clk     (clk),
-    .en      (in_fire & ~out_load),
-    .test_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always @(posedge skid_clk) begin
-    skid_data <= pick_data;
-    skid_tile <= pick_tile;
+  // Skid and output registers
+  // Both load on enables rather than clock gates: their enables follow act_ready from the pin, and a gate's
+  // clock runs ahead of its registers' by the branch below it, which left too little of the cycle.
+  always @(posedge clk) begin
+    if (in_fire & ~out_load) begin
+      skid_data <= pick_data;
+      skid_tile <= pick_tile;
+    end
   end
 
   // output register, cleared by reset so that act_data is never unknown
-  wire out_clk;
-
-  cse_clock_gate u_gate_out (
-    .clk     (clk),
-    .en      (~rst_n | (out_load & (skid_valid | in_fire))),
-    .test_en (scan_en),
-    .gclk    (out_clk)
-  );
-
-  always @(posedge out_clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       act_data <= 96'd0;
       act_tile <= 2'd0;
-    end else if (skid_valid) begin
+    end else if (out_load & skid_valid) begin
       act_data <= skid_data;
       act_tile <= skid_tile;
-    end else begin
+    end else if (out_load & in_fire) begin
       act_data <= pick_data;
       act_tile <= pick_tile;
     end

@@ -179,28 +179,14 @@ module cse_steer (
         end
       end
 
-      wire lookup_data_clk;
-      wire lookup_owner_clk;
-
-      cse_clock_gate u_gate_lookup_data (
-        .clk     (clk),
-        .en      (lookup_load),
-        .test_en (scan_en),
-        .gclk    (lookup_data_clk)
-      );
-
-      cse_clock_gate u_gate_lookup_owner (
-        .clk     (clk),
-        .en      (lookup_load | flip),
-        .test_en (scan_en),
-        .gclk    (lookup_owner_clk)
-      );
-
-      always @(posedge lookup_data_clk)
-        lookup_data <= head_in;
-
-      always @(posedge lookup_owner_clk)
-        lookup_owner <= lookup_load ? owner_in_fixed : lookup_owner_fixed;
+      // The look-up data and owner load on enables rather than clock gates: the load follows the crossbar's
+      // grant, and a gate's clock runs ahead of its registers' by the branch below it.
+      always @(posedge clk) begin
+        if (lookup_load)
+          lookup_data <= head_in;
+        if (lookup_load | flip)
+          lookup_owner <= lookup_load ? owner_in_fixed : lookup_owner_fixed;
+      end
 
       cse_hold_queue u_hold_queue (
         .clk           (hold_clk[s]),

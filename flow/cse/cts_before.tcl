@@ -26,3 +26,63 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "clock tree: $gates clock gates upsized to $cts_gate_master"
+
+# Phase gates at the root
+# The four phase gates are the roots of the phase trees, and each phase spans the whole outline. They are put
+# side by side in the north band under the clock pin, where each tree is half the outline wide, and made firm
+# so that neither the tree builder clones them nor legalisation moves them. A clone would carry the pin clock
+# without its phase clock in shift mode.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_pin_x [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xCenter]
+set target_y [expr {[[$block getCoreArea] yMax] - int(3.0 * $dbu)}]
+set gate_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $target_y && $target_y < [$box yMax] && [$box xMin] < $clock_pin_x && $clock_pin_x < [$box xMax]} {
+        set gate_row $row
+    }
+}
+if {$gate_row eq ""} {
+    error "no row under the clock pin for the phase gates"
+}
+set site_width [[$gate_row getSite] getWidth]
+set row_box [$gate_row getBBox]
+
+# fixed cells already in the row (taps) are stepped over
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {![$inst isFixed]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+        lappend fixed_boxes [list [$box xMin] [$box xMax]]
+    }
+}
+
+set gate_master [[ord::get_db] findMaster $cts_gate_master]
+set gate_width [$gate_master getWidth]
+set x [expr {[$row_box xMin] + (($clock_pin_x - 2 * $gate_width - [$row_box xMin]) / $site_width) * $site_width}]
+for {set phase 0} {$phase < 4} {incr phase} {
+    set gate [$block findInst u_clkctl.u_gate_ph$phase.u_icg]
+    if {$gate eq "NULL"} {
+        error "no phase gate u_clkctl.u_gate_ph$phase.u_icg"
+    }
+    set clear 0
+    while {!$clear} {
+        set clear 1
+        foreach span $fixed_boxes {
+            lassign $span left right
+            if {$x - $detail_padding * $site_width < $right && $x + $gate_width + $detail_padding * $site_width > $left} {
+                set x [expr {[$row_box xMin] + int(ceil(double($right - [$row_box xMin]) / $site_width)) * $site_width}]
+                set clear 0
+            }
+        }
+    }
+    $gate setOrient [$gate_row getOrient]
+    $gate setLocation $x [$row_box yMin]
+    $gate setPlacementStatus FIRM
+    lappend fixed_boxes [list [expr {$x - $detail_padding * $site_width}] [expr {$x + $gate_width + $detail_padding * $site_width}]]
+    puts [format "clock tree: phase gate %d at %.3f %.3f um" $phase [expr {double($x) / $dbu}] \
+        [expr {double([$row_box yMin]) / $dbu}]]
+    set x [expr {$x + $gate_width + 2 * $detail_padding * $site_width}]
+}

@@ -64,17 +64,20 @@ proc place_on_edge {names edge from to} {
 }
 
 # North edge
-# The clock and reset sit at the middle. The receive stream and the lower half of the ACK stream lie west of
-# them, the upper half of the ACK stream and the doorbell stream east, so the three streams meet the steering
-# logic in the middle of the band.
+# The clock and reset sit at the middle, with the shift phase select beside the clock, because the phase gates
+# that it enables stand at the root of the tree under the clock pin. The receive stream and the lower half of
+# the ACK stream lie west of them, the upper half of the ACK stream and the doorbell stream east, so the three
+# streams meet the steering logic in the middle of the band.
 set middle [expr {$die_right / 2}]
-set clock_gap 1.0
+set clock_gap 1.5
 set west_names [concat [ports_in_order rx_evt_valid rx_evt_data* rx_evt_ready ack_evt_valid] \
     [lrange [ports_in_order ack_evt_data*] 0 63]]
 set east_names [concat [lrange [ports_in_order ack_evt_data*] 64 127] \
     [ports_in_order ack_evt_ready tx_evt_valid tx_evt_data* tx_evt_ready]]
 place_on_edge {clk} north $middle $middle
 place_on_edge {rst_n} north [expr {$middle + $north_pin_pitch}] [expr {$middle + $north_pin_pitch}]
+place_on_edge {scan_phase[0]} north [expr {$middle - $north_pin_pitch}] [expr {$middle - $north_pin_pitch}]
+place_on_edge {scan_phase[1]} north [expr {$middle - 2 * $north_pin_pitch}] [expr {$middle - 2 * $north_pin_pitch}]
 place_on_edge $west_names north [expr {$middle - $clock_gap - [llength $west_names] * $north_pin_pitch}] \
     [expr {$middle - $clock_gap}]
 place_on_edge $east_names north [expr {$middle + $clock_gap}] \
@@ -107,7 +110,7 @@ foreach {stream first second} {act0 1 2 act1 5 6} {
 # West edge
 # Configuration and test pins on M4 tracks, centred on the tile row
 set names [ports_in_order apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* \
-    apb_prdata* apb_pready apb_pslverr test_mode scan_en scan_phase*]
+    apb_prdata* apb_pready apb_pslverr test_mode scan_en]
 set row_pitch 0.048
 set row_offset 0.012
 set first_y [expr {$die_top / 2 - [llength $names] * $west_pin_pitch / 2}]

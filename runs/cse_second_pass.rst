@@ -1,0 +1,131 @@
+Engine top, second pass
+=======================
+
+This record covers the top's runs after the steering fix: placement with two
+floorplans, a clock tree, and the changes that the tree's timing called
+for. The tile was rebuilt first from the same sources and gave the same
+figures as its recorded sign-off run, and its full sign-off passed again
+(*Update tile sign-off*). The top's figures rest on the tile's abstract and
+Liberty and on the bank's typical-only model, so they are estimates.
+
+Steering fix
+------------
+
+The longest placed path of the top ran from the hold buckets through the
+bucket compare, the crossbar arbiter and the grant to the ingress ready
+(-171 ps after repair, record *Engine top through global placement*). The
+held flag of each look-up register is now a register of its own, loaded
+from the hold after the coming edge, and the ingress ready no longer waits
+for the pop, with a third entry for the event that arrives meanwhile. The
+top's functional sign-off group passed with the change (design, bench,
+coverage, mutants 28 of 30 and 18 of 20).
+
+North band
+----------
+
+Both placements below use the new RTL (33,174 cells at synthesis, 5,005
+um²) and are judged by a global route of the placed database with five
+rounds against overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - north band
+     - outline
+     - overflow
+     - at zero capacity over the tile row
+     - north units' cells in the south band
+   * - 24 um
+     - 661.5 x 124.5 um, 5.31:1
+     - 9,874
+     - 5,885
+     - steering 108, crossbar 103, migration 59, APB 192
+   * - 30 um
+     - 661.5 x 130.4 um, 5.07:1
+     - 1,495
+     - 298
+     - none
+
+At 24 um the north band held less than the steering side's cells at the
+placer's target density of 0.35 with one site of padding each side, and the
+placer put the rest in the south band. Every net between the bands then
+crosses the tile row, where the top has no horizontal track. At 30 um every
+north unit stays in the north band and the end column, and what overflow
+is left sits round the crossbar centre (x = 360 to 400 um). The taller band
+also brings the outline nearer 5:1, since the width is fixed by the slots.
+
+An inclusive region for the steering side's named cells was tried first,
+with the 30 um band. The placer put the region's members in the south band
+instead of keeping them in it, so the region was dropped.
+
+At 30 um the placed top meets the placed-timing target of review finding R7
+(WNS of -50 ps or better at SS with ideal clocks, after repair):
+
+.. code-block:: text
+
+   4_detail  SS: setup WNS 10.2 ps  (flow's own mode, scan_en free)
+   4_detail func SS: setup WNS 515.3 ps
+   4_detail capture SS: setup WNS 861.5 ps
+   4_detail shift SS: setup WNS 146.9 ps
+
+Note that OpenSTA passes no edge through a clock gate whose enable is held
+at 1. In func and capture the phase gates' enables are, so these two modes
+time only the registers outside the phase trees, and the flow's own mode
+(scan_en free) is the one that times every register. The func figure of
+515 ps therefore stands for few paths. The flow's own mode times every
+register and every path of func and capture, and more besides (from scan_en
+and along the chains), so its +10.2 ps is the figure that meets R7.
+
+First clock tree
+----------------
+
+.. code-block:: text
+
+   [INFO CTS-0036]  inserted 345 delay buffers
+   4_cts SS: 9705 register clock pins, insertion delay 526.9 to 898.3 ps, mean 776.8 ps, spread 371.4 ps
+   [INFO RSZ-0032] Inserted 12130 hold buffers.
+
+The tree builder put every clock gate on the phase's macro tree beside the
+tile pins, and the tile pins came out at about 457 ps against 835 ps at the
+top's latest flops. It also cloned ten clock gates whose sinks lay far
+apart, among them the phase 1 gate, which again left part of the phase on
+the pin clock in shift mode (shift setup -912 ps, hold -657 ps).
+
+In the flow's own mode setup missed by 314.6 ps at SS, but the worst paths
+were ones that never run at 1 GHz: scan_phase to the phase gates, scan_en
+and the chains into the configuration domain. With those taken out of the
+setup check (a session of its own on the same database), the top missed by
+152 ps over 83 endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - paths
+   * - -152.4
+     - ``act0_ready`` to the merge output register's clock gate
+   * - -121.3
+     - hold queue pointer, through the grant, to the look-up register's gate
+   * - -102.4
+     - ``act0_ready`` to the merge skid register's gate
+   * - -80.0
+     - ingress entries through the table look-up to the look-up owner
+   * - -65.1
+     - a tile's ``copy_valid`` to the migration buffers
+   * - -52.4
+     - ``tx_evt_valid`` to ``tx_evt_ready``
+
+Changes for the next run
+------------------------
+
+* The merge's skid and output registers and the look-up registers load on
+  plain enables instead of clock gates. Their enables come late in the
+  cycle (from the ``act_ready`` pins and from the crossbar's grant), and a
+  gate's clock runs ahead of its registers by the branch below it.
+* The four phase gates are placed side by side under the clock pin before
+  the tree and made firm, so that each phase tree is half the outline wide
+  and the tree builder does not clone them. ``scan_phase`` moves to the
+  north edge beside ``clk``.
+* In the flow's own mode the shift paths and scan_en into the configuration
+  domain keep their hold check but lose their setup check, which sign-off
+  makes in shift mode on the phase clocks.
