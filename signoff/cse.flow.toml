@@ -33,6 +33,40 @@ model = ["rtl/cse_tile.v", "rtl/cse_tile_bank.v", "rtl/cse_tile_copy.v", "rtl/cs
     "rtl/cse_tile_hazard.v", "rtl/cse_tile_issue.v", "rtl/cse_tile_outq.v", "rtl/cse_tile_rx_update.v",
     "rtl/cse_tile_tx_update.v", "rtl/cse_tile_update.v"]
 
+# Clock domain crossings between the configuration domain (apb_pclk) and the core (clk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_valid_reg", "engine_ready_reg", "mig_active_reg", "u_apb.cfg_ack_reg", "u_apb.cfg_req_reg", "u_apb.cmd_ack_reg",
+    "u_apb.cmd_req_reg", "u_apb.done_ack_reg", "u_apb.done_req_reg"]
+reason = "handshake requests and acknowledges and status bits, each into a two-flop cse_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctl.u_sync.meta_reg"]
+reason = "core reset pin into its two-flop synchroniser, stretched to 16 cycles"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb.u_sync_presetn.meta_reg"]
+reason = "APB reset pin into its two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cmd_tile[*]_reg", "cmd_read_reg", "cmd_bucket[*]_reg"]
+reason = "command fields, held on the APB side while cmd_req is high; the core loads them on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_hold[*]_reg"]
+reason = "configuration copy, held on the APB side while cfg_req is high; the core's shadows load on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.rsp_refused_reg", "u_apb.rsp_owner[*]_reg"]
+reason = "command answer, held by the core while cmd_ack is high; the APB side reads it on its synchronised acknowledge"
+
 # Shift mode port budgets
 # The tester holds the functional ports during shift. They keep their functional budgets there, and the
 # configuration port half of phase 0, which clocks the configuration domain in test mode.
