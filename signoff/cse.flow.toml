@@ -33,6 +33,20 @@ model = ["rtl/cse_tile.v", "rtl/cse_tile_bank.v", "rtl/cse_tile_copy.v", "rtl/cs
     "rtl/cse_tile_hazard.v", "rtl/cse_tile_issue.v", "rtl/cse_tile_outq.v", "rtl/cse_tile_rx_update.v",
     "rtl/cse_tile_tx_update.v", "rtl/cse_tile_update.v"]
 
+# Register bits that the APB map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[28]",
+    "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "the upper half of every register reads as zero except the ID register's constant bits, and these bits are zero in every register"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+    "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+    "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, and no register field lies above bit 15"
+
 # Clock domain crossings between the configuration domain (apb_pclk) and the core (clk)
 [[crossing]]
 scheme = "synchroniser"
