@@ -102,6 +102,7 @@ foreach unit $units {
         error "[$inst getName] is clocked from phases {$phases}, not from one"
     }
     lappend phase_units([lindex $phases 0]) [list $unit {*}[center $inst]]
+    set unit_clock([lindex $unit 0]) [[[$inst findITerm CLK] getNet] getName]
 }
 
 # A band's row order: bands go one way, and the direction in x turns at every band.
@@ -123,6 +124,32 @@ proc serpentine {members upward} {
             lappend order {*}[lindex $member 0]
         }
         set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+# A segment's order: the flops of one clock net stay together, each group in its own serpentine, and the
+# groups follow each other from west to east. Neighbours on a chain then share a branch of the clock tree,
+# so that a shift path rarely runs between branches of different latency, which would need hold buffers.
+proc grouped_order {members} {
+    global unit_clock
+    set groups {}
+    foreach member $members {
+        set key $unit_clock([lindex $member 0 0])
+        if {![dict exists $groups $key]} { dict set groups $key {} }
+        dict lappend groups $key $member
+    }
+    set placed {}
+    dict for {key group} $groups {
+        set x 0.0
+        foreach member $group { set x [expr {$x + [lindex $member 1]}] }
+        lappend placed [list [expr {$x / [llength $group]}] $group]
+    }
+    set order {}
+    set upward 1
+    foreach entry [lsort -real -index 0 $placed] {
+        lappend order {*}[serpentine [lindex $entry 1] $upward]
+        set upward [expr {!$upward}]
     }
     return $order
 }
@@ -185,10 +212,7 @@ for {set phase 0} {$phase < 4} {incr phase} {
             incr start
         }
 
-        # Up the west half of the segment's stretch and down the east half, so that both ends lie south
-        set half [expr {[llength $segment] / 2}]
-        set order [concat [serpentine [lrange $segment 0 [expr {$half - 1}]] 1] \
-            [serpentine [lrange $segment $half end] 0]]
+        set order [grouped_order $segment]
 
         # Chain input through a port buffer at its pin; the tile's chain input leaves the port.
         set tile_inst [$block findInst u_tile$tile]
