@@ -129,3 +129,74 @@ Changes for the next run
 * In the flow's own mode the shift paths and scan_en into the configuration
   domain keep their hold check but lose their setup check, which sign-off
   makes in shift mode on the phase clocks.
+
+Second clock tree
+-----------------
+
+Two runs took the changes above through the tree, the second with the
+top's chains stitched by clock net (each segment takes the flops of one
+clock net together), the first by location as before. Both have the same
+RTL, constraints and tree settings. With the phase gates under the clock
+pin, the tree builder cloned none of them (``clk`` has four sinks) and the
+insertion delay fell by about 220 ps:
+
+.. code-block:: text
+
+   clock tree: phase gate 0 at 328.428 126.630 um
+   [INFO CTS-0010]  Clock net "clk" has 4 sinks.
+   4_cts SS: 9705 register clock pins, insertion delay 327.0 to 717.6 ps, mean 559.9 ps, spread 390.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains stitched
+     - hold buffers
+     - setup WNS, flow's mode, SS (ps)
+     - setup TNS (ps)
+     - hold WNS SS / FF (ps)
+     - shift setup / hold, SS (ps)
+     - global route probe overflow
+   * - by location
+     - 8,465
+     - -377.7
+     - -218,824
+     - -61.0 / -140.8
+     - -326.7 / -605.1
+     - 6,861
+   * - by clock net
+     - 3,694
+     - -334.4
+     - -214,843
+     - -46.0 / -127.6
+     - -330.5 / -593.6
+     - 8,866
+
+The timing figures come from each stage's report session, which estimates
+clock wires with the platform's resistance, while the tree and its repair
+used M5's. The repair session ended at -281 ps (setup) and +1.8 ps (hold)
+on the second run, so part of the difference is the estimate, and routed
+parasitics will decide. The probe is a global route of the clocked
+database with five rounds against overflow.
+
+What is still wrong:
+
+* Skew between branches. The latest registers sit on long unbuffered leaf
+  wires (a 332 ps wire from ``clkbuf_2_1_0_u_bank6.clk_regs`` to its leaf
+  buffer on the first run), and the tree builder hangs every clock gate on
+  the phase's macro tree beside the tile pins, then delays the register
+  trees to match the tiles' insertion delay with 262 delay buffers. A
+  path from a hold queue (phase 3, 779 ps) to the look-up register (phase
+  1, 496 ps) loses the difference.
+* The look-up load still follows the crossbar's grant, and the load now
+  drives about 150 enable muxes: -105 ps after repair with ideal clocks,
+  where the gated version met timing before the tree. Placed timing at
+  this commit therefore misses the R7 target by 55 ps, on that path.
+* Shift mode: the functional outputs keep their budgets against the pin
+  clock (``ack_evt_ready`` -330 ps), and hold from the APB inputs into the
+  configuration domain on phase 0 (-594 ps) and from tile 3 into its merge
+  queue (-532 ps) miss.
+* Both probes overflow in the middle of the north band (x = 320 to 480 um),
+  where the crossbar's source buses fan out. The overflow counted inside
+  the tile row there (over tile 4) is on 48 nets whose pins all lie in the
+  north band, which the router pushed through zero-capacity cells over the
+  tile rather than round the full band.

@@ -21,3 +21,15 @@ cse_tile_signoff,cse_tile,global route flow mode,19.7,0,6.6,0,,2921,fedfde3,"set
 cse_tile_signoff,cse_tile,signoff func,115.7,0,4.1,0,0,2894,fedfde3,"sign-off extraction; setup SS, hold FF; hold 20.8 ps at SS; 58.7% utilisation; SIGNOFF PASS (recorded run on the first build: 112.5 / 4.5)"
 cse_tile_signoff,cse_tile,signoff shift,2664.7,0,4.1,0,0,2894,fedfde3,5 ns phase clock; hold endpoint as func
 cse_tile_signoff,cse_tile,signoff capture,115.7,0,4.1,0,0,2894,fedfde3,as func
+cse_second_pass,cse_tile,signoff func,115.7,0,4.1,0,0,2894,58865e3,"tile rebuilt from the same sources on a new machine: same figures at every stage; SIGNOFF PASS again"
+cse_second_pass,cse,global route probe,,,,9874,,6165,58865e3,"estimate; placed top, north band 24 um; 5 rounds; 5885 at zero capacity over the tile row; steering cells in the south band"
+cse_second_pass,cse,global placement flow mode,-796.5,-3801129,-5.3,,,6225,2137522,"estimate; north band 30 um, 661.5 x 130.41 um (5.07:1); SS, ideal clocks, no repair"
+cse_second_pass,cse,global route probe,,,,1495,,6225,2137522,"estimate; placed top; 5 rounds; crossbar centre"
+cse_second_pass,cse,detailed placement flow mode,10.2,0,-5.2,,,6269,2137522,"estimate; after repair, SS, ideal clocks; every path of func and capture; meets R7"
+cse_second_pass,cse,clock tree flow mode,-314.6,-25608,-75.0,,,7714,4f18f80,"estimate; 12130 hold buffers; phase 1 gate cloned by the tree builder; without scan_en, chain and phase gate paths -152.4 ps over 83 endpoints"
+cse_second_pass,cse,detailed placement flow mode,-105.0,-27356,-4.7,,,6522,d74ea85,"estimate; late enables on load muxes; look-up load after the grant now drives about 150 muxes"
+cse_second_pass,cse,clock tree flow mode,-377.7,-218824,-140.8,,,7653,d74ea85,"estimate; phase gates firm under the clock pin; insertion 327 to 732 ps; 8465 hold buffers; shift -326.7 / -605.1"
+cse_second_pass,cse,global route probe,,,,6861,,7653,d74ea85,"estimate; clocked top; 5 rounds; middle of the north band"
+cse_second_pass,cse,detailed placement flow mode,-106.2,-25445,-4.7,,,6551,e7f85f8,"estimate; chains stitched by clock net"
+cse_second_pass,cse,clock tree flow mode,-334.4,-214843,-127.6,,,7332,e7f85f8,"estimate; insertion 327 to 718 ps; 3694 hold buffers; shift -330.5 / -593.6"
+cse_second_pass,cse,global route probe,,,,8866,,7332,e7f85f8,"estimate; clocked top; 5 rounds; middle of the north band"
