@@ -603,7 +603,7 @@ follows the capturing clock.
 Floorplan
 ---------
 
-The outline is a strip about 662 x 124 um (5.3:1) between the packet
+The outline is a strip about 682 x 136 um (5.0:1) between the packet
 parser to the north and the DMA engine to the south, with the tiles in one
 row. From west to east it holds a 16 um end column and eight tile slots.
 Each slot holds the tile and, east of it, its bank in R0 orientation,
@@ -619,12 +619,12 @@ end column          16 um wide                          APB, reset, test mux
 tile                60.97 x 84.24 um                    58% routed
 gap tile to bank    about 1 um                          bank pins face tile
 bank                16.72 x 84 um, R0                   macro
-channel             2 um                                at most 12 um
-tile slot           60.97 + 1 + 16.72 + 2 = 80.7 um
-length              16 + 8 x 80.7 = 662 um
-north band          24 um                               source bus wiring
+channel             4.53 um                             at most 12 um
+tile slot           60.97 + 1 + 16.72 + 4.53 = 83.2 um
+length              16 + 8 x 83.2 = 682 um
+north band          36 um                               source bus wiring
 south band          16 um                               action bus wiring
-height              24 + 84.24 + 16 = 124.5 um
+height              36 + 84.24 + 16 = 136.4 um
 ==================  ==================================  =====================
 
 The tile's size follows from its netlist. Its 14,016 cells take 2,077 um²
@@ -639,7 +639,8 @@ tall as the bank (84.24 um, whole rows plus the core margins), which keeps
 the outline short and each bank pin opposite the tile, and it is 60.97 um
 wide. The top's floorplan takes the size from the tile's abstract and
 picks the channel that brings the outline nearest 5:1, down to 2 um, so
-with this tile the channel is 2 um and the ratio 5.3:1.
+with this tile and the 36 um north band the channel is 4.53 um and the
+ratio 5.00:1.
 
 The bands are sized by their wires. Counting each of its 9,487 flops as a
 scan flop (0.36 um²) and its other cells at about 0.09 um² (an
@@ -650,8 +651,8 @@ North band wiring
 ~~~~~~~~~~~~~~~~~
 
 The east-west buses run in the bands, on the horizontal layers M4 and M6.
-At the ASAP7 pitches (48 nm on M4, 64 nm on M6) the 24 um band offers
-500 + 375 = 875 tracks. The busiest cross-section lies beside the centre.
+At the ASAP7 pitches (48 nm on M4, 64 nm on M6) the 36 um band offers
+750 + 562 = 1,312 tracks. The busiest cross-section lies beside the centre.
 
 =======================================================  =========
 wires beside the centre                                  count
@@ -663,12 +664,18 @@ copy returns, combined along the band                    65
 total                                                    about 700
 =======================================================  =========
 
-That is 80% of the tracks. The copy returns of the eight tiles meet in an
+That is 53% of the tracks. The copy returns of the eight tiles meet in an
 AND-OR, and its gates must be placed along the band so that each half
 brings a single 65-bit bus to the centre. If the whole AND-OR sat at the
 centre, the four copy buses of one half (260 wires) would raise the count
-to about 900, more than the band holds. The first global route of the top
-confirms the band height.
+to about 900. The band was first sized at 24 um (80% of its tracks for
+these buses), but the steering side's cells, with their local wiring, then
+did not fit: the placer put part of them in the south band and global
+routing overflowed over the tile row. At 30 um the cells stayed in the band,
+but after the clock tree and hold repair the middle of the band, where the
+buses fan out from the crossbar, still overflowed (8,866 tracks after five
+rounds). At 36 um a global route of the placed top leaves one track over
+(run record *Engine top, second pass*).
 
 The south band offers 333 + 250 = 583 tracks. Its busiest cross-section,
 between two tiles of one half, carries the queue outputs of two tiles

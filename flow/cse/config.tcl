@@ -34,7 +34,7 @@ set core_margin 0.54
 set scan_twin_growth {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set tiles 8
 set end_column 16.0
-set north_band 30.0
+set north_band 36.0
 set south_band 16.0
 set bank_gap 1.0
 set aspect_ratio 5.0
