@@ -78,9 +78,12 @@ Plan review
      - About 775 ps of logic and wire per stage and about 510 ps inside
        from a north input.
      - sign-off timing at SS at both levels, flat timing script; met in
-       the tile (+115.7 ps), still open in the top, whose placed timing
-       misses by 171 ps on the path from the hold check to
-       ``tx_evt_ready``
+       the tile (+115.7 ps). In the top the path from the hold check to
+       ``tx_evt_ready`` is gone and placed timing met it at +10.2 ps
+       (commit ``2137522``), but after the clock tree the crossbar grant,
+       the copy return and ``act_ready`` miss, by 400 ps at global route,
+       and the load enables that replaced late clock gates leave placed
+       timing at -84.3 ps (run record *Engine top, second pass*)
    * - R8
      - The scan ports ran on internal phases that the tester cannot see,
        and a four-flop phase ring stayed off scan.

@@ -200,3 +200,91 @@ What is still wrong:
   the tile row there (over tile 4) is on 48 nets whose pins all lie in the
   north band, which the router pushed through zero-capacity cells over the
   tile rather than round the full band.
+
+North band at 36 um
+-------------------
+
+The overflow of both second-tree runs sits where the crossbar's source
+buses fan out in the middle of the north band. The band was raised from 30
+to 36 um, which the slot arithmetic turns into 4.53 um channels and an
+outline of 681.8 x 136.4 um at exactly 5.00:1. The same probe, five
+rounds, at two stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - north band
+     - after placement repair
+     - after the tree and hold repair
+   * - 30 um (chains by clock net)
+     - 1,700
+     - 8,866
+   * - 36 um
+     - 1
+     - 38
+
+The taller band also shortened the tree and eased timing, since the
+crossbar centre is less crowded:
+
+.. code-block:: text
+
+   4_cts SS: 9705 register clock pins, insertion delay 313.1 to 686.0 ps, mean 533.2 ps, spread 372.9 ps
+   [INFO RSZ-0032] Inserted 3438 hold buffers.
+   4_cts  SS: setup WNS -210.8 ps, TNS -76178.4 ps, hold WNS -91.4 ps
+   4_cts  FF: setup WNS 130.9 ps, TNS 0.0 ps, hold WNS -148.5 ps
+   4_cts shift SS: setup WNS -193.1 ps, TNS -5600.9 ps, hold WNS -547.8 ps
+
+The flow's own global route of this database, with up to 50 rounds, ended
+without overflow after eleven:
+
+.. code-block:: text
+
+   Total          6374805       1428519           22.41%             0 /  0 /  0
+   global route SS: setup WNS -400.1 ps, TNS -203138.7 ps, hold WNS -12.1 ps
+   global route FF: setup WNS -31.9 ps, TNS -31.9 ps, hold WNS -86.1 ps
+
+Detailed routing was not started, because setup at global route misses by
+400 ps. In a session of its own on the clocked database (flow's mode, SS),
+the misses fall into a few families, all of them paths that the RTL must
+shorten:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst (ps)
+     - endpoints
+     - paths
+   * - -210.8
+     - about 300
+     - hold queue head or ``hold_active`` through the crossbar arbiter and
+       the grant to the look-up load, the ingress pop and the crossbar's
+       bus gates
+   * - -172.3
+     - about 250
+     - a tile's ``copy_valid`` and ``copy_data`` across the band into the
+       migration buffers
+   * - -144.4
+     - 216
+     - ``act0_ready`` and ``act1_ready`` into the merge's skid and output
+       registers
+
+At global route the first family reads -400 ps (``hold_active`` to the
+migration bus gate of the crossbar). The grant decides in the same cycle
+which source loads and whether its stream's look-up register takes the next
+event, so its fanout spans the band. Cutting it needs a look-up stage that
+loads from registered state (two look-up registers a stream, one requesting
+while the other loads), a register at each tile on the copy return, and a
+registered ``act_ready`` with a second skid entry. Hold at FF (-86 ps) is
+on merge queue to skid paths, which the repair at global route, not yet in
+the flow, would take.
+
+Not run
+-------
+
+Detailed routing, fill, GDS, the final netlist, the top's chain description
+from a routed database and the scan shift simulation of the top, flat
+timing, the drop at 1.25 times the load on the routed top, and the full
+sign-off of the top. Probes of the sign-off command on the clocked
+database of the 30 um run (placement, size, macros, crossings, and
+structure with the unused APB bits listed) pass; its timing checks need an
+extracted routed database.

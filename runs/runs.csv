@@ -33,3 +33,8 @@ cse_second_pass,cse,global route probe,,,,6861,,7653,d74ea85,"estimate; clocked 
 cse_second_pass,cse,detailed placement flow mode,-106.2,-25445,-4.7,,,6551,e7f85f8,"estimate; chains stitched by clock net"
 cse_second_pass,cse,clock tree flow mode,-334.4,-214843,-127.6,,,7332,e7f85f8,"estimate; insertion 327 to 718 ps; 3694 hold buffers; shift -330.5 / -593.6"
 cse_second_pass,cse,global route probe,,,,8866,,7332,e7f85f8,"estimate; clocked top; 5 rounds; middle of the north band"
+cse_second_pass,cse,detailed placement flow mode,-84.3,-6824,-5.3,,,6476,f5ecfce,"estimate; north band 36 um, 681.804 x 136.35 um (5.00:1), 4.53 um channels"
+cse_second_pass,cse,global route probe,,,,1,,6476,f5ecfce,"estimate; placed top after repair; 5 rounds (1700 for the 30 um band at this stage)"
+cse_second_pass,cse,clock tree flow mode,-210.8,-76178,-148.5,,,7265,f5ecfce,"estimate; insertion 313 to 686 ps; 3438 hold buffers; shift -193.1 / -547.8"
+cse_second_pass,cse,global route probe,,,,38,,7265,f5ecfce,"estimate; clocked top; 5 rounds"
+cse_second_pass,cse,global route flow mode,-400.1,-203139,-86.1,0,,7265,f5ecfce,"estimate; 11 rounds to zero overflow; hold -12.1 at SS; detailed routing not started (setup far from met)"
