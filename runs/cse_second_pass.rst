@@ -243,6 +243,13 @@ without overflow after eleven:
    global route SS: setup WNS -400.1 ps, TNS -203138.7 ps, hold WNS -12.1 ps
    global route FF: setup WNS -31.9 ps, TNS -31.9 ps, hold WNS -86.1 ps
 
+.. image:: cse_groute_map.png
+
+The picture (``make cse-map``) shows that database: tiles and banks in
+grey, the top's cells by density from white to red. The steering side
+spreads over the middle two thirds of the north band and the merge halves
+over the south band under their tiles.
+
 Detailed routing was not started, because setup at global route misses by
 400 ps. In a session of its own on the clocked database (flow's mode, SS),
 the misses fall into a few families, all of them paths that the RTL must

@@ -18,3 +18,14 @@ cse-scan-view: $(BUILD)/cse/6_final.odb
 # All 32 chains within 5% of each other; the phases' own flop counts differ, so no one-flop spread is asked.
 cse-check-scan: cse-scan-view
 	python3 scripts/check_scan_chains.py $(BUILD)/cse/views/cse.scan.json --chains 32 --spread 100000 --spread-pct 5
+
+# Density picture of the top at a stage (runs/cse_groute_map.png is made with the default stage)
+MAP_STAGE ?= 5_groute
+.PHONY: cse-map
+cse-map:
+	@mkdir -p $(BUILD)/cse/reports
+	@[ -f $(BUILD)/cse/$(MAP_STAGE).odb ] || { echo "cse-map: no $(BUILD)/cse/$(MAP_STAGE).odb"; exit 1; }
+	LAYOUT_MAP_DB=$(BUILD)/cse/$(MAP_STAGE).odb LAYOUT_MAP_CSV=$(BUILD)/cse/reports/$(MAP_STAGE).boxes.csv \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_map.tcl > $(BUILD)/cse/logs/map.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/cse/logs/map.log; exit 1; }
+	python3 scripts/layout_map.py $(BUILD)/cse/reports/$(MAP_STAGE).boxes.csv $(BUILD)/cse/reports/$(MAP_STAGE).map.png

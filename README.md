@@ -14,6 +14,8 @@ banks.
 
 ![routed update tile, 60.97 x 84.24 um](runs/cse_tile_route.png)
 
+![engine top at global route, 681.8 x 136.4 um: tiles and banks grey, the top's cell density from white to red](runs/cse_groute_map.png)
+
 ## Status
 
 The update tile is signed off: the full run of the sign-off command on
