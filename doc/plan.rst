@@ -380,9 +380,12 @@ the class row of the table at C+1, and at C+2 the controller answers.
 #. It waits until the registered ``drain_ack`` of both s and t is high.
 #. For i = 0 to 7 it reads address ``{i, b[7:3]}`` from s and then from t
    (two copy beats each), writes s's context into t and t's context into
-   s. Each operation waits for its crossbar grant. The copy returns of the
-   eight tiles pass an AND-OR (only the tile being read drives it) into
-   the controller's buffer in one cycle.
+   s. Each operation waits for its crossbar grant. Each tile's copy
+   return is registered beside the tile, masked by its valid, and the
+   eight registers pass an OR (only the tile being read drives it) into
+   the controller's buffer in the next cycle. A tile's return that went
+   straight across the band into the buffer missed by 172 ps after the
+   first clock trees (run record *Engine top, second pass*).
 #. The flip follows once the last two context writes have been granted.
    At the flip edge F the class row is written (b to t, p to s), every
    waiting event of b or p takes its new owner, and the hold and
@@ -760,7 +763,8 @@ bank read                     218 ps access (typical-only model), 240 ps with
 bank write and address        from registers at the tile's east edge; the bank's
                               50 ps hold is met because the tile's flops are
                               clocked after the bank
-crossbar, copy return         one cycle each way over about 270 um
+crossbar, copy return         one cycle each way over about 270 um, the
+                              copy return after a register at the tile
 input credit loop             grant to usable credit 6 or 7 cycles, 8 at most
 action credit loop            about 5 cycles, 8 at most
 shift                         5 ns phase clocks and 1.25 ns on ``clk``, 150 ps
@@ -825,7 +829,9 @@ engine run                 checks
                            hold queues full and a fifth event stalled
 ``+test=migrate_again``    a second retarget right after done with events
                            of the first hold still queued, the old tile's
-                           action stream stalled through the drain
+                           action stream stalled through the drain and
+                           then ready in one cycle of every 100, so an
+                           early acknowledge lets the new tile overtake
 ``+test=migrate_refuse``   commands refused while a migration waits on a
                            stalled tile, the same bucket moved back and
                            forth in the first access after each done

@@ -138,7 +138,8 @@ module cse_xbar (
   end
 
   // tile ports
-  wire [511:0] copy_masked;
+  wire [7:0]   copy_return_valid;
+  wire [511:0] copy_return_data;
 
   generate
     for (t = 0; t < 8; t = t + 1) begin : g_port
@@ -157,18 +158,22 @@ module cse_xbar (
         .in_addr        (tile_in_addr[8*t +: 8]),
         .in_data        (tile_in_data[128*t +: 128]),
         .in_credit      (tile_in_credit[t]),
-        .credit_return  (credit_return[t])
+        .copy_valid     (tile_copy_valid[t]),
+        .copy_data      (tile_copy_data[64*t +: 64]),
+        .credit_return  (credit_return[t]),
+        .copy_return_valid (copy_return_valid[t]),
+        .copy_return_data  (copy_return_data[64*t +: 64])
       );
-
-      assign copy_masked[64*t +: 64] = tile_copy_data[64*t +: 64] & {64{tile_copy_valid[t]}};
     end
   endgenerate
 
   // Only the tile that the migration controller reads returns a copy, so
-  // the returns are simply ORed together. The tile drives them from
-  // registers and the controller's buffer takes them in the same cycle.
-  assign copy_valid = |tile_copy_valid;
-  assign copy_data = copy_masked[63:0] | copy_masked[127:64] | copy_masked[191:128] | copy_masked[255:192] |
-                     copy_masked[319:256] | copy_masked[383:320] | copy_masked[447:384] | copy_masked[511:448];
+  // the returns are simply ORed together. Each comes through its register
+  // at the tile, a cycle after the tile drives it, and the controller's
+  // buffer takes it in the cycle it arrives.
+  assign copy_valid = |copy_return_valid;
+  assign copy_data = copy_return_data[63:0] | copy_return_data[127:64] | copy_return_data[191:128] |
+                     copy_return_data[255:192] | copy_return_data[319:256] | copy_return_data[383:320] |
+                     copy_return_data[447:384] | copy_return_data[511:448];
 
 endmodule

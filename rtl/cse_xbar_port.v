@@ -1,4 +1,4 @@
-// Crossbar output register at one tile, with the credit return hop
+// Crossbar output register at one tile, with the credit and copy return hops
 module cse_xbar_port (
   input  wire         clk,
   input  wire         rst_n,
@@ -16,8 +16,12 @@ module cse_xbar_port (
   output reg  [7:0]   in_addr,
   output reg  [127:0] in_data,
   input  wire         in_credit,
+  input  wire         copy_valid,
+  input  wire [63:0]  copy_data,
 
-  output reg          credit_return
+  output reg          credit_return,
+  output reg          copy_return_valid,
+  output reg  [63:0]  copy_return_data
 );
 
   // one-hot select at the tile
@@ -46,10 +50,17 @@ module cse_xbar_port (
     if (!rst_n) begin
       in_valid <= 1'b0;
       credit_return <= 1'b0;
+      copy_return_valid <= 1'b0;
     end else begin
       in_valid <= sel_valid;
       credit_return <= in_credit;
+      copy_return_valid <= copy_valid;
     end
   end
+
+  // Copy return, masked here so that the returns of all tiles can be ORed. The hop at the tile leaves the
+  // wire along the band and the OR a cycle of their own.
+  always @(posedge clk)
+    copy_return_data <= copy_data & {64{copy_valid}};
 
 endmodule
