@@ -61,6 +61,7 @@ CMD_END = 0xFF
 READY_HIGH = 0
 READY_RANDOM = 1  # ready in the given per mille of cycles
 READY_LOW = 2
+READY_EVERY = 3  # ready in one cycle of every given count
 
 FIGURE_ENGINE = 0
 FIGURE_TILE0 = 1
@@ -811,7 +812,11 @@ def engine_runs(seed):
         run.cmd(CMD_READY, 1 << old_stream, READY_LOW)
         run.migrate(bucket, first)
         run.cmd(CMD_WAIT, 0, 400 if round_ % 3 != 1 else 60)
-        run.cmd(CMD_READY, 1 << old_stream, READY_RANDOM, 5)
+        # One action leaves every 100 cycles. The acknowledge must wait for every action
+        # the old tile owes (eleven when tile 0 gives 0x48 away), and the copy and flip
+        # then take about 200 cycles, so an acknowledge after half of them lets the new
+        # tile overtake.
+        run.cmd(CMD_READY, 1 << old_stream, READY_EVERY, 100)
         run.cmd(CMD_MIGRATE_WAIT, 0, 20000)
         run.cmd(CMD_READY, 3, READY_HIGH)
         run.migrate(bucket, second, bound=3000)

@@ -365,9 +365,11 @@ module cse_tb;
       next_of[i] = first_of[i];
   end
 
-  // action streams: ready patterns
+  // action streams: ready always, in a per mille of cycles at random, never,
+  // or in one cycle of every ready_period
   reg [1:0]  ready_mode [0:1];
   integer    ready_permille [0:1];
+  integer    ready_period [0:1];
   reg [31:0] lfsr0 = 32'h2545_F491;
   reg [31:0] lfsr1 = 32'h9E37_79B9;
   initial begin
@@ -375,13 +377,17 @@ module cse_tb;
     ready_mode[1] = 2'd0;
     ready_permille[0] = 1000;
     ready_permille[1] = 1000;
+    ready_period[0] = 1;
+    ready_period[1] = 1;
   end
 
   always @(posedge clk) begin
     lfsr0 <= {lfsr0[30:0], lfsr0[31] ^ lfsr0[21] ^ lfsr0[1] ^ lfsr0[0]};
     lfsr1 <= {lfsr1[30:0], lfsr1[31] ^ lfsr1[21] ^ lfsr1[1] ^ lfsr1[0]};
-    act0_ready <= ready_mode[0] == 2'd0 || (ready_mode[0] == 2'd1 && (lfsr0 % 1000) < ready_permille[0]);
-    act1_ready <= ready_mode[1] == 2'd0 || (ready_mode[1] == 2'd1 && (lfsr1 % 1000) < ready_permille[1]);
+    act0_ready <= ready_mode[0] == 2'd0 || (ready_mode[0] == 2'd1 && (lfsr0 % 1000) < ready_permille[0]) ||
+                  (ready_mode[0] == 2'd3 && cycle % ready_period[0] == 0);
+    act1_ready <= ready_mode[1] == 2'd0 || (ready_mode[1] == 2'd1 && (lfsr1 % 1000) < ready_permille[1]) ||
+                  (ready_mode[1] == 2'd3 && cycle % ready_period[1] == 0);
   end
 
   // reset bookkeeping shared by the checkers
@@ -756,6 +762,7 @@ module cse_tb;
             if (arg_a[i]) begin
               ready_mode[i] = arg_b[1:0];
               ready_permille[i] = arg_c;
+              ready_period[i] = arg_c > 0 ? arg_c : 1;
             end
         end
         CMD_WAIT_CORE_READY: begin
