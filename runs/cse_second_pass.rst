@@ -295,3 +295,29 @@ sign-off of the top. Probes of the sign-off command on the clocked
 database of the 30 um run (placement, size, macros, crossings, and
 structure with the unused APB bits listed) pass; its timing checks need an
 extracted routed database.
+
+Copy return at the tile
+-----------------------
+
+The second family above, a tile's copy return going straight across the
+band into the migration buffers, now passes a register in each tile's
+crossbar port first, and the controller takes the OR of the eight
+registers a cycle later. The migration of the workload run takes 301
+cycles instead of 271. The engine bench caught every mutant it caught
+before once the old tile's stalled actions in ``+test=migrate_again`` are
+released one cycle in a hundred rather than at random (a drain counter
+mutant of tile 0 had slipped through the random release).
+
+With the same floorplan and flow, the placed top now meets R7 in the
+flow's own mode, which times every path of func and capture:
+
+.. code-block:: text
+
+   4_detail  SS: setup WNS 11.9 ps, TNS 0.0 ps, hold WNS -4.4 ps
+   4_detail capture SS: setup WNS 914.0 ps
+   4_detail shift SS: setup WNS 141.9 ps
+
+The look-up path that set the -84.3 ps of the run before (``hold_active``
+through the grant to the look-up register) came out at +13.2 ps here. That
+path is not shorter in the RTL; its placement and repair came out better,
+so its margin after the tree is still the first thing to fix.
