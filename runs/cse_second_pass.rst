@@ -321,3 +321,31 @@ The look-up path that set the -84.3 ps of the run before (``hold_active``
 through the grant to the look-up register) came out at +13.2 ps here. That
 path is not shorter in the RTL; its placement and repair came out better,
 so its margin after the tree is still the first thing to fix.
+
+After the tree, the tree's own repair session ended with setup at -24.7 ps
+on three endpoints, against -208.8 ps on 787 for the run before, but hold
+repair stopped early with -68.1 ps left (RSZ-0064). The report sessions,
+with the platform's clock wire estimate, read:
+
+.. code-block:: text
+
+   4_cts SS: 10225 register clock pins, insertion delay 301.4 to 743.6 ps, mean 549.6 ps, spread 442.1 ps
+   4_cts  SS: setup WNS -136.1 ps, TNS -16027.1 ps, hold WNS -155.8 ps
+   4_cts  FF: setup WNS 105.8 ps, TNS 0.0 ps, hold WNS -223.4 ps
+   4_cts shift SS: setup WNS -298.6 ps, TNS -15459.5 ps, hold WNS -598.1 ps
+
+Its global route also ended without overflow (after 16 rounds):
+
+.. code-block:: text
+
+   Total          6371661       1492052           23.42%             0 /  0 /  0
+   global route SS: setup WNS -241.0 ps, TNS -210504.0 ps, hold WNS -133.7 ps
+   global route FF: setup WNS -39.5 ps, TNS -8334.4 ps, hold WNS -192.1 ps
+
+The worst setup path is now an ingress pointer through the owner table
+look-up into the look-up owner register, and the worst hold paths are
+shift paths inside a merge half, left by the early end of hold repair.
+Detailed routing was again not started. The next pass has to take the
+grant and the table look-up out of the look-up register's cycle, finish
+hold repair (and repair once more at global route), and mend the shift
+hold of the configuration domain and of tile 3's merge queue.

@@ -40,3 +40,4 @@ cse_second_pass,cse,global route probe,,,,38,,7265,f5ecfce,"estimate; clocked to
 cse_second_pass,cse,global route flow mode,-400.1,-203139,-86.1,0,,7265,f5ecfce,"estimate; 11 rounds to zero overflow; hold -12.1 at SS; detailed routing not started (setup far from met)"
 cse_second_pass,cse,detailed placement flow mode,11.9,0,-4.4,,,6683,55efbb4,"estimate; copy return registered at the tile; SS, ideal clocks, after repair; every path of func and capture; meets R7"
 cse_second_pass,cse,clock tree flow mode,-136.1,-16027,-223.4,,,7585,55efbb4,"estimate; report session; the repair session ended at -24.7 ps setup over 3 endpoints and -68.1 ps hold; insertion 301 to 744 ps; shift -298.6 / -598.1"
+cse_second_pass,cse,global route flow mode,-241.0,-210504,-192.1,0,,7585,55efbb4,"estimate; 16 rounds to zero overflow; hold -133.7 at SS; detailed routing not started"

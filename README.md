@@ -24,11 +24,12 @@ The update tile is signed off: the full run of the sign-off command on
 `58865e3` with the same figures and passed again).
 
 The engine as a whole is **not signed off**, and the top is not routed.
-Its latest run (record *Engine top, second pass*, commit `f5ecfce`) has the
-clock tree built, the chains stitched and a global route without overflow,
-but setup misses by 400 ps at SS at global route, on paths that the RTL
-must shorten (the crossbar grant, the copy return, `act_ready`), so
-detailed routing, GDS and the top's full sign-off were not started. The
+The placed top meets its timing target with ideal clocks (+11.9 ps at SS
+over every path of func and capture, commit `55efbb4`). After the clock
+tree it misses setup by 136 ps and hold by 223 ps at FF in the flow's own
+reports, and shift hold by 598 ps. Its global route has no overflow, but
+setup misses there by 241 ps, so detailed routing, GDS and the top's full
+sign-off were not started (record *Engine top, second pass*). The
 top's RTL is not frozen. Every open item stands in `signoff/pending` with
 its figure. The function checks of the top pass: design, bench, coverage
 and mutants.
@@ -38,10 +39,10 @@ and mutants.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, func and capture | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | tile: setup +115.7 ps at SS, hold +4.1 ps at FF | tile sign-off |
-| | | top placed: setup +10.2 ps at SS, ideal clocks, every path of func and capture (commit `2137522`); -84.3 ps at commit `f5ecfce` (estimate) | top second pass |
-| | | top at global route: setup -400.1 ps at SS, hold -86.1 ps at FF (estimate) | top second pass |
+| | | top placed: setup +11.9 ps at SS, ideal clocks, every path of func and capture (commit `55efbb4`, estimate) | top second pass |
+| | | top after the tree: setup -136.1 ps at SS, hold -223.4 ps at FF (commit `55efbb4`, estimate) | top second pass |
 | shift | four 200 MHz phases, 150 ps uncertainty | tile: setup +2,665 ps, hold +4.1 ps at FF | tile sign-off |
-| | | top after the tree: setup -193.1 ps, hold -547.8 ps at SS (estimate) | top second pass |
+| | | top after the tree: setup -298.6 ps, hold -598.1 ps at SS (commit `55efbb4`, estimate) | top second pass |
 | tile throughput | one event every two cycles (495 per kcycle) | 500 per kcycle | tile bench, `+test=workload` |
 | engine throughput | two events per cycle (1,980 per kcycle) | 2,000 per kcycle | engine bench, `+test=workload` |
 | credit loop to tiles 0 and 7 | 8 cycles or fewer | tiles 0 and 7 each take 500 and 499 events per kcycle (a longer loop would throttle them) | engine bench, `+test=credit_end` |
@@ -51,10 +52,10 @@ and mutants.
 | layers | tile M1 to M6, top to M7, M8 and M9 power | tile routes M2 to M6; top not routed | tile sign-off |
 | SLVT share | at most 25% of cells | tile 4.1% | tile sign-off, `make check-vt-share-tile` |
 | static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.29% (sign-off, limit 0.5%); top not routed | tile sign-off |
-| scan: flops per shift edge | at most 30% | 25.3% (10,305 of 40,767 on phase 3) | top second pass |
-| scan: chain lengths | within 5% | 1,255 to 1,289 flops, 2.6% | top second pass |
-| scan: shift hold | met at SS and FF across phases | tile met; top -547.8 ps at SS after the tree (estimate) | tile sign-off, top second pass |
-| cells | about 24,000 per tile, 16,000 top | tile 14,016 synthesized, 19,802 routed; top 35,157 synthesized (sign-off's bar is 1.5 times the 32,000 of its limits) | tile sign-off, top second pass |
+| scan: flops per shift edge | at most 30% | 25.3% (10,435 of 41,287 on phase 3) | top second pass |
+| scan: chain lengths | within 5% | 1,271 to 1,305 flops, 2.6% | top second pass |
+| scan: shift hold | met at SS and FF across phases | tile met; top -598.1 ps at SS after the tree (estimate) | tile sign-off, top second pass |
+| cells | about 24,000 per tile, 16,000 top | tile 14,016 synthesized, 19,802 routed; top 36,061 synthesized (sign-off's bar is 1.5 times the 32,000 of its limits) | tile sign-off, top second pass |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | tile 100%, 100%, 27/30, 16/20; top 100%, 99.5%, 29/30, 18/20 | CI function runs |
 
 Figures marked as estimates rest on the tile's abstract or on the bank's
@@ -84,7 +85,7 @@ package).
 | `make model` | both Murphi models and their fault runs, about 5 minutes, outside CI |
 | `make cse_tile-views` | the tile from RTL to GDS and its hand-off views, about 25 minutes |
 | `make signoff-tile` | the full sign-off of the tile |
-| `make signoff` | every level to GDS, the sign-off command on each and the project's own checks; hours, outside CI, and not yet run to its end, because the top's setup misses at global route |
+| `make signoff` | every level to GDS, the sign-off command on each and the project's own checks; hours, outside CI, and not yet run to its end, because the top's timing misses after the clock tree |
 | `make cse-cts` | the top through its clock tree |
 | `make checks` | four-state runs and the scan shift simulation of the routed tile |
 | `make flat-timing`, `make ir-heavy` | flat timing of the engine and the drop at 1.25 times the heavier load; both need the routed top and fail plainly without it |
