@@ -14,7 +14,7 @@ banks.
 
 ![routed update tile, 60.97 x 84.24 um](runs/cse_tile_route.png)
 
-![engine top at global route, 681.8 x 136.4 um: tiles and banks grey, the top's cell density from white to red](runs/cse_groute_map.png)
+![engine top at global route (commit f5ecfce), 681.8 x 136.4 um: tiles and banks grey, the top's cell density from white to red](runs/cse_groute_map.png)
 
 ## Status
 
