@@ -52,11 +52,13 @@ flow_command_hold_modes = for mode in $$FLOW_HOLD_MODES; do \
 flow_command_groute = $(OPENROAD) -no_init -no_splash -exit flow/scripts/groute.tcl
 flow_command_route = $(OPENROAD) -no_init -no_splash -exit flow/scripts/route.tcl && $(flow_command_eco)
 
-# Timing ECO on the routed database, for a level that asks for one (LEVEL_ROUTE_ECO = 1); the script and the
-# setting are hashed only into that level's routing stage.
+# Timing ECO on the routed database, for a level that asks for one (LEVEL_ROUTE_ECO = 1): the flow's own mode
+# first, then a hold ECO in each of the level's further hold modes, each a session of its own. The script and
+# the settings are hashed only into that level's routing stage.
 flow_inputs_eco = $(if $($(1)_ROUTE_ECO),flow/scripts/eco.tcl flow/$(1)/config.mk)
 flow_command_eco = if [ -n "$$FLOW_ROUTE_ECO" ]; then \
-	$(OPENROAD) -no_init -no_splash -exit flow/scripts/eco.tcl; fi
+	for mode in "" $$FLOW_HOLD_MODES; do \
+	FLOW_ECO_MODE=$$mode $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco.tcl || exit 1; done; fi
 flow_command_final = $(OPENROAD) -no_init -no_splash -exit flow/scripts/final.tcl \
 	&& $(call flow_command_report,6_final) && $(call flow_command_clock_report,6_final) \
 	&& $(call flow_command_stream,6_final) && $(call flow_command_route_picture,6_final)

@@ -1,14 +1,22 @@
-# Timing ECO on the routed database, in a session of its own
+# Timing ECO on the routed database, in a session of its own for each mode
 #
-# Setup and then hold are repaired on extracted parasitics in the flow's own mode. Cells that repair left alone
-# are locked while the new and resized ones are legalised; every net whose pins, masters or cell places changed
-# gets new guides from an incremental global route, and the detailed router then routes every signal net again
-# from the guides. The database is saved under the routed stage's name.
+# FLOW_ECO_MODE empty: setup and then hold are repaired on extracted parasitics in the flow's own mode.
+# FLOW_ECO_MODE a further mode (one of the level's LEVEL_HOLD_MODES, such as shift): hold only, with the setup
+# margin checked in that mode alone, as repair_mode.tcl does after the tree. Port budgets that count from the tree
+# can be set only once in a session, so each mode's ECO is a session and a detailed route of its own.
+# Cells that repair left alone are locked while the new and resized ones are legalised; every net whose pins,
+# masters or cell places changed gets new guides from an incremental global route, and the detailed router then
+# routes every signal net again from the guides. The database is saved under the routed stage's name.
 
 source flow/scripts/common.tcl
 load_stage 5_route $repair_corners
 set ::clock_tree_built 1
-read_constraints $flow_mode
+set eco_mode $flow_mode
+if {[info exists ::env(FLOW_ECO_MODE)] && $::env(FLOW_ECO_MODE) ne ""} {
+    set eco_mode $::env(FLOW_ECO_MODE)
+}
+set eco_setup [expr {$eco_mode eq $flow_mode}]
+read_constraints $eco_mode
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $synth_dont_use
@@ -17,9 +25,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 define_process_corner -ext_model_index 0 X
 
 proc eco_figures {when} {
-    global repair_corners
+    global repair_corners eco_mode
     foreach corner $repair_corners {
-        puts [format "eco %s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $when $corner \
+        puts [format "eco mode '%s' %s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $eco_mode $when $corner \
             [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
             [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
             [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
@@ -54,7 +62,9 @@ eco_extract
 eco_figures before
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin {*}[repair_setup_options]
+if {$eco_setup} {
+    repair_timing -setup -setup_margin $setup_margin {*}[repair_setup_options]
+}
 set_dont_use $hold_dont_use
 set port_buffers [get_cells -quiet *_port_buffer]
 if {[llength $port_buffers]} {
@@ -83,12 +93,12 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
     }
     set name [regsub -all {[^A-Za-z0-9_]} [get_full_name $pin] _]
     for {set k 0} {$k < $count} {incr k} {
-        insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] -buffer_name eco_hold_${name}_$k \
-            -net_name eco_hold_${name}_$k
+        insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] -buffer_name eco_hold${eco_mode}_${name}_$k \
+            -net_name eco_hold${eco_mode}_${name}_$k
     }
     incr eco_strings
 }
-puts "eco: delay strings at $eco_strings hold endpoints, $eco_left left for want of setup slack"
+puts "eco mode '$eco_mode': delay strings at $eco_strings hold endpoints, $eco_left left for want of setup slack"
 
 # Only new and resized cells are legalised
 set locked {}
@@ -135,11 +145,11 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "eco: [llength $changed_cells] new or resized cells, $rerouted nets routed again"
+puts "eco mode '$eco_mode': [llength $changed_cells] new or resized cells, $rerouted nets routed again"
 
 # The guides restored from the routed database leave some pins uncovered (GRT-0304), and the incremental route
 # then reports congestion that the detailed router resolves; it is allowed here and the router judged after.
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_route_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_route_eco${eco_mode}_congestion.rpt
 
 # Every signal wire is routed again from the guides: with only the changed nets cleared, the detailed router
 # found broken connections on untouched nets and stopped (segmentation fault on the tile's trial ECO).
@@ -150,8 +160,8 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
 }
-detailed_route -output_drc $build_dir/reports/5_route_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-check_antennas -report_file $build_dir/reports/5_route_eco_antenna.rpt
+detailed_route -output_drc $build_dir/reports/5_route_eco${eco_mode}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $build_dir/reports/5_route_eco${eco_mode}_antenna.rpt
 
 eco_extract
 eco_figures after
