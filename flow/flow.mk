@@ -53,11 +53,11 @@ flow_command_groute = $(OPENROAD) -no_init -no_splash -exit flow/scripts/groute.
 flow_command_route = $(OPENROAD) -no_init -no_splash -exit flow/scripts/route.tcl && $(flow_command_eco)
 
 # Timing ECO on the routed database, for a level that asks for one (LEVEL_ROUTE_ECO = 1): the flow's own mode
-# first, then a hold ECO in each of the level's further hold modes, each a session of its own. The script and
+# first, then a hold ECO in each mode of LEVEL_ECO_MODES, each a session and a route of its own. The script and
 # the settings are hashed only into that level's routing stage.
 flow_inputs_eco = $(if $($(1)_ROUTE_ECO),flow/scripts/eco.tcl flow/$(1)/config.mk)
 flow_command_eco = if [ -n "$$FLOW_ROUTE_ECO" ]; then \
-	for mode in "" $$FLOW_HOLD_MODES; do \
+	for mode in "" $$FLOW_ECO_MODES; do \
 	FLOW_ECO_MODE=$$mode $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco.tcl || exit 1; done; fi
 flow_command_final = $(OPENROAD) -no_init -no_splash -exit flow/scripts/final.tcl \
 	&& $(call flow_command_report,6_final) && $(call flow_command_clock_report,6_final) \
@@ -94,7 +94,7 @@ flow_command_picture = klayout -zz -rd def_file=$$FLOW_BUILD/$(1).def -rd png=$$
 define flow_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@export FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_RTL="$($(1)_RTL)" FLOW_SDC="$($(1)_SDC)" \
-	    FLOW_MODES="$($(1)_MODES)" FLOW_HOLD_MODES="$($(1)_HOLD_MODES)" FLOW_ROUTE_ECO="$($(1)_ROUTE_ECO)" FLOW_MACRO_LEFS="$($(1)_LEFS)" FLOW_MACRO_GDS="$($(1)_GDS)" FLOW_LEF_ONLY="$($(1)_LEF_ONLY)" \
+	    FLOW_MODES="$($(1)_MODES)" FLOW_HOLD_MODES="$($(1)_HOLD_MODES)" FLOW_ROUTE_ECO="$($(1)_ROUTE_ECO)" FLOW_ECO_MODES="$($(1)_ECO_MODES)" FLOW_MACRO_LEFS="$($(1)_LEFS)" FLOW_MACRO_GDS="$($(1)_GDS)" FLOW_LEF_ONLY="$($(1)_LEF_ONLY)" \
 	    FLOW_DESIGN=$(or $($(1)_DESIGN),$(1)) FLOW_VIEW_CORNERS="$(or $($(1)_CORNERS),SS)"; \
 	sum=$$({ echo "$(1) $(2) THREADS=$(THREADS) $$($(YOSYS) -V) $$($(OPENROAD) -version)"; \
 	    sha256sum $(call flow_inputs_$(2),$(1)); } | sha256sum | cut -d' ' -f1) || exit 1; \

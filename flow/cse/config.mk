@@ -6,8 +6,11 @@ cse_MODES ?= func shift capture
 # Shift gets a hold repair of its own after the tree: its phase clocks, its port budgets on the phases and the
 # test clock of the configuration domain are not in the flow's own mode.
 cse_HOLD_MODES ?= shift
-# The routed top gets a timing ECO before fill (flow/scripts/eco.tcl).
+# The routed top gets a timing ECO before fill (flow/scripts/eco.tcl) in the flow's own mode. A hold ECO in
+# shift (cse_ECO_MODES = shift) costs another global and detailed route of the top, about an hour, and has not
+# been run on the top: shift hold after the flow's ECO is judged by sign-off.
 cse_ROUTE_ECO ?= 1
+cse_ECO_MODES ?=
 cse_CORNERS ?= SS TT FF
 
 # The tile's hand-off views: its abstract and GDS for the layout, its Liberty for timing. They are hashed into

@@ -3,10 +3,11 @@
 # FLOW_ECO_MODE empty: setup and then hold are repaired on extracted parasitics in the flow's own mode.
 # FLOW_ECO_MODE a further mode (one of the level's LEVEL_HOLD_MODES, such as shift): hold only, with the setup
 # margin checked in that mode alone, as repair_mode.tcl does after the tree. Port budgets that count from the tree
-# can be set only once in a session, so each mode's ECO is a session and a detailed route of its own.
-# Cells that repair left alone are locked while the new and resized ones are legalised; every net whose pins,
-# masters or cell places changed gets new guides from an incremental global route, and the detailed router then
-# routes every signal net again from the guides. The database is saved under the routed stage's name.
+# can be set only once in a session, so each mode's ECO is a session and a route of its own.
+# The repair runs outside any incremental route: nets that it changes are estimated from their placement and all
+# others keep their extracted parasitics. Cells that repair left alone are locked while the new and resized ones
+# are legalised; then antennas are repaired, the level is routed globally again, and the detailed router routes
+# every signal net again from the new guides. The database is saved under the routed stage's name.
 
 source flow/scripts/common.tcl
 load_stage 5_route $repair_corners
@@ -39,20 +40,8 @@ proc eco_extract {} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }
 
-# What every net and cell looks like before the repair
+# What every cell looks like before the repair
 set block [ord::get_db_block]
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set pins_before [$net getName] [net_pins $net]
-}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
@@ -61,7 +50,25 @@ foreach inst [$block getInsts] {
 eco_extract
 eco_figures before
 
-global_route -start_incremental
+# The signal wires are taken off once extracted, so that the repair sees an unrouted level: nets that it changes
+# are then estimated from their placement, and every other net keeps its extracted parasitics. On a routed level
+# repair_timing estimates changed nets by routing and legalising incrementally before each endpoint, which on the
+# top took about ten seconds an endpoint (120 buffers in 20 minutes against 3,088 hold endpoints). Every signal
+# net is routed again below in any case: restoring the routed database's guides around an incremental route left
+# pins uncovered (GRT-0304), and with only the changed nets cleared the detailed router found broken connections
+# on untouched nets (segmentation fault on the tile's trial ECO).
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+if {[design_is_routed]} {
+    error "eco: the level still reads as routed once its signal wires are taken off"
+}
+est::set_parasitics_src placement
+
 if {$eco_setup} {
     repair_timing -setup -setup_margin $setup_margin {*}[repair_setup_options]
 }
@@ -81,12 +88,18 @@ set eco_hold_step 10.0
 set eco_setup_step 30.0
 set eco_strings 0
 set eco_left 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
-        -sort_by_slack] {
-    set pin [get_property $path_end endpoint]
-    set miss [expr {$hold_margin - [get_property $path_end slack]}]
+# Every endpoint's figures are read before the first insertion. Path ends from find_timing_paths crashed the
+# session once read after repair_timing here (Properties::getProperty on the top), so endpoints are read as pins.
+set eco_ends {}
+foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack >= 0} continue
+    lappend eco_ends [list $pin [expr {$hold_margin - $slack}] [get_property $pin slack_max]]
+}
+set eco_ends [lsort -real -decreasing -index 1 $eco_ends]
+foreach end $eco_ends {
+    lassign $end pin miss setup
     set count [expr {int(ceil($miss / $eco_hold_step))}]
-    set setup [get_property $pin slack_max]
     if {$setup < $count * $eco_setup_step + $setup_margin} {
         incr eco_left
         continue
@@ -120,46 +133,16 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed, or whose cells moved or changed master, are routed again
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    if {!$dirty} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set cell [$inst getName]
-            if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne
-                [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-                set dirty 1
-                break
-            }
-        }
-    }
-    if {$dirty} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
-}
-puts "eco mode '$eco_mode': [llength $changed_cells] new or resized cells, $rerouted nets routed again"
+puts "eco mode '$eco_mode': [llength $changed_cells] new or resized cells"
 
-# The guides restored from the routed database leave some pins uncovered (GRT-0304), and the incremental route
-# then reports congestion that the detailed router resolves; it is allowed here and the router judged after.
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_route_eco${eco_mode}_congestion.rpt
-
-# Every signal wire is routed again from the guides: with only the changed nets cleared, the detailed router
-# found broken connections on untouched nets and stopped (segmentation fault on the tile's trial ECO).
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+# Antennas as after the first global route, then a new global route of the whole level on the repaired
+# placement, and every signal net routed from its guides.
+global_route -congestion_report_file $build_dir/reports/5_route_eco${eco_mode}_congestion.rpt -verbose
+repair_antennas -iterations $antenna_iterations
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_eco${eco_mode}_congestion.rpt
 detailed_route -output_drc $build_dir/reports/5_route_eco${eco_mode}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $build_dir/reports/5_route_eco${eco_mode}_antenna.rpt
 
