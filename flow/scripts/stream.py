@@ -10,6 +10,10 @@ options = technology.load_layout_options
 # The technology's LEF path counts from the DEF's folder, so every LEF is named here with its full path.
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
+# Every LEF macro gets its LEF body, FOREIGN or not: standard cells and hardened blocks are cleared below and
+# filled from their GDS, and a macro without GDS keeps it. With the reader's default a macro that names a
+# FOREIGN cell came out empty (the bank on the top).
+options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()
 layout.read(def_file, options)
