@@ -77,7 +77,8 @@ flow_command_stream = klayout -zz -rd design=$$FLOW_DESIGN -rd def_file=$$FLOW_B
 	-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS) $$FLOW_MACRO_LEFS" \
 	-rd gds_files="$(FLOW_CELL_GDS) $$FLOW_MACRO_GDS" -rd lef_only="$$FLOW_LEF_ONLY" -r flow/scripts/stream.py
 flow_command_route_picture = klayout -zz -rd def_file=$$FLOW_BUILD/$(1).def -rd png=$$FLOW_BUILD/reports/$(1).png \
-	-rd lefs="$(FLOW_LEFS) $$FLOW_MACRO_LEFS" -rd width=300 -rd height=560 -rd routed=1 -r flow/scripts/picture.py
+	-rd lefs="$(FLOW_LEFS) $$FLOW_MACRO_LEFS" -rd width=$${FLOW_PICTURE_SIZE% *} -rd height=$${FLOW_PICTURE_SIZE#* } -rd routed=1 \
+	-r flow/scripts/picture.py
 
 # Timing in every mode, each in a session of its own
 flow_command_report = for mode in "" $$FLOW_MODES; do \
@@ -95,7 +96,7 @@ define flow_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@export FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_RTL="$($(1)_RTL)" FLOW_SDC="$($(1)_SDC)" \
 	    FLOW_MODES="$($(1)_MODES)" FLOW_HOLD_MODES="$($(1)_HOLD_MODES)" FLOW_ROUTE_ECO="$($(1)_ROUTE_ECO)" FLOW_ECO_MODES="$($(1)_ECO_MODES)" FLOW_MACRO_LEFS="$($(1)_LEFS)" FLOW_MACRO_GDS="$($(1)_GDS)" FLOW_LEF_ONLY="$($(1)_LEF_ONLY)" \
-	    FLOW_DESIGN=$(or $($(1)_DESIGN),$(1)) FLOW_VIEW_CORNERS="$(or $($(1)_CORNERS),SS)"; \
+	    FLOW_DESIGN=$(or $($(1)_DESIGN),$(1)) FLOW_PICTURE_SIZE="$(or $($(1)_PICTURE_SIZE),300 560)" FLOW_VIEW_CORNERS="$(or $($(1)_CORNERS),SS)"; \
 	sum=$$({ echo "$(1) $(2) THREADS=$(THREADS) $$($(YOSYS) -V) $$($(OPENROAD) -version)"; \
 	    sha256sum $(call flow_inputs_$(2),$(1)); } | sha256sum | cut -d' ' -f1) || exit 1; \
 	if [ -f $(3) ] && [ "$$sum" = "$$(cat $(3).sha256 2>/dev/null)" ]; then \

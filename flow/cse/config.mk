@@ -12,6 +12,8 @@ cse_HOLD_MODES ?= shift
 cse_ROUTE_ECO ?= 1
 cse_ECO_MODES ?=
 cse_CORNERS ?= SS TT FF
+# The routed picture in pixels, width and height, for the 5:1 outline
+cse_PICTURE_SIZE = 1600 330
 
 # The tile's hand-off views: its abstract and GDS for the layout, its Liberty for timing. They are hashed into
 # every stage after synthesis, so a new tile run redoes the top from its floorplan.
