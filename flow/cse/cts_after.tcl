@@ -29,7 +29,7 @@ for {set k 1} {$k <= $count} {incr k} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block apb_test_clock_trunk_$k]
+    set net [odb::dbNet_create $block apb_test_clock_trunk_net_$k]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
 }

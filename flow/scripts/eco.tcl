@@ -107,7 +107,7 @@ foreach end $eco_ends {
     set name [regsub -all {[^A-Za-z0-9_]} [get_full_name $pin] _]
     for {set k 0} {$k < $count} {incr k} {
         insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] -buffer_name eco_hold${eco_mode}_${name}_$k \
-            -net_name eco_hold${eco_mode}_${name}_$k
+            -net_name eco_hold_net${eco_mode}_${name}_$k
     }
     incr eco_strings
 }
