@@ -24,7 +24,7 @@ ci:
 signoff-top: $(BUILD)/cse/6_final.odb
 	signoff run signoff/cse.toml --out $(BUILD)/signoff/cse-full -j $(THREADS)
 
-SIGNOFF_STEPS := signoff-tile signoff-top cse-views checks scan-shift-top check-vt-share-top check-shift-edges flat-timing ir-heavy
+SIGNOFF_STEPS := signoff-tile signoff-top cse-scan-view checks scan-shift-top check-vt-share-top check-shift-edges flat-timing ir-heavy
 
 signoff:
 	@failed=""; \

@@ -9,8 +9,7 @@ read_constraints $flow_mode
 set_wire_parasitics
 set_propagated_clock [all_clocks]
 if {$stage in {5_route 6_final}} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_routed $corner
 } else {
     estimate_parasitics -placement
 }

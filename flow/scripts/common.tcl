@@ -120,6 +120,24 @@ proc set_wire_parasitics {} {
     source $platform_dir/setRC.tcl
 }
 
+# Parasitics of a routed stage: extracted with the platform's rules, written as SPEF and read back for each
+# corner of the session. Extraction alone left STA without wire parasitics: on the routed tile a net read 0.0 fF
+# of wire and 0.4 fF once read back, and on the top a 100 um net 0.0 fF where sign-off's SPEF gives 47.1 fF.
+proc extract_routed {corners} {
+    global platform_dir build_dir
+    if {![info exists ::extract_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extract_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef [file join $build_dir extracted_[pid].spef]
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    file delete $spef
+}
+
 # Checks that stop the flow
 proc check_supplies {} {
     set open {}

@@ -23,7 +23,6 @@ set_wire_parasitics
 set_dont_use $synth_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
-define_process_corner -ext_model_index 0 X
 
 proc eco_figures {when} {
     global repair_corners eco_mode
@@ -36,8 +35,8 @@ proc eco_figures {when} {
 }
 
 proc eco_extract {} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    global repair_corners
+    extract_routed $repair_corners
 }
 
 # What every cell looks like before the repair
@@ -146,6 +145,8 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_route
 detailed_route -output_drc $build_dir/reports/5_route_eco${eco_mode}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $build_dir/reports/5_route_eco${eco_mode}_antenna.rpt
 
+# Saved before extraction, which drops the router's patches (sign-off read 23,641 Min_Area misses on M2 in a
+# database saved after it).
+save_stage 5_route
 eco_extract
 eco_figures after
-save_stage 5_route

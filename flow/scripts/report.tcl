@@ -18,8 +18,7 @@ if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
 if {$stage in {5_route 6_final}} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_routed $corners
 } else {
     estimate_parasitics -placement
 }
