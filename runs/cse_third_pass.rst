@@ -205,6 +205,13 @@ are far more pessimistic than extraction here. The trial's setup margin
 and its hold misses are what the routed ECO stage is for; neither the ECO
 nor the sign-off command has been run on it.
 
+Correction (record *Engine top, fourth pass*): the flow's sessions of this
+pass read extraction without writing it out and reading it back, and STA then
+carried no wire parasitics. The figures above on "extracted parasitics"
+(+41.4 ps setup, -87.4 ps hold, and the shift figures) rest on pin loads
+alone and are wrong; the same reading of run I gave +16.6 ps where sign-off
+reads -379.6 ps. The global-route figure (-997.2 ps) was not affected.
+
 .. image:: cse_route_trial.png
    :alt: routed top of the trial, 681.8 x 136.4 um
 
@@ -233,7 +240,8 @@ Changes after run G
   detailed router found broken connections on untouched nets and crashed;
   with every signal net routed again from the guides it ended with no
   violations, SS setup +223.5 ps and FF hold +3.7 ps (from -22.0 ps), in
-  20 minutes on four threads.
+  20 minutes on four threads. (These timing figures were read without wire
+  parasitics too; see the correction above.)
 
 Run H: the merge change through the clock tree
 -----------------------------------------------

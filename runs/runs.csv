@@ -52,4 +52,10 @@ cse_third_pass,cse,global route flow mode repair,-214.9,-98858,,0,,,129b13d,"est
 cse_third_pass,cse,global route flow mode no repair,-997.2,-622516,-255.6,0,,,129b13d,"estimate; scratch copy without repair; a 40 um net read 1,147 ps, figure not trusted"
 cse_third_pass,cse,detailed placement flow mode,10.4,0,-4.7,,,,dc0e7b8,"estimate; merge output buffer; 36,743 cells; SS, ideal clocks, after repair; shift +140.4"
 cse_third_pass,cse,clock tree flow mode,-127.1,-68970,-74.1,,,,dc0e7b8,"estimate; report session; repair session -84.5 ps / -17.9 ps; worst on the grant into the head and look-up enables; shift +34.4 / -48.3 at FF (+5.1 after the shift repair)"
-cse_third_pass,cse,detailed route trial final flow mode,41.4,0,-87.4,,0,,129b13d,"estimate; scratch copy of run G without global-route repair, four threads; router 30,148 / 5,572 / 4,005 / 162 / 0 violations over five passes, 1 h 47 min; extracted; hold -54.3 at FF; func hold -15.8 at FF; shift +305.5 / -22.0 at SS; no ECO, no sign-off run"
+cse_third_pass,cse,detailed route trial final flow mode,41.4,0,-87.4,,0,,129b13d,"read without wire parasitics, wrong (see cse_fourth_pass); scratch copy of run G without global-route repair, four threads; router 30,148 / 5,572 / 4,005 / 162 / 0 violations over five passes, 1 h 47 min; extracted; hold -54.3 at FF; func hold -15.8 at FF; shift +305.5 / -22.0 at SS; no ECO, no sign-off run"
+cse_fourth_pass,cse,global route flow mode,-347.1,-392128,-143.8,0,,59968,dc0e7b8,"run I from run H's clocked database, twelve threads, no repair; global-route parasitics, not trusted; 10 min 25 s"
+cse_fourth_pass,cse,detailed route,,,,,0,,dc0e7b8,"run I; 19,711 / 4,053 / 3,387 / 160 / 12 / 8 / 8 / 0 violations, 38 min, no antenna violation"
+cse_fourth_pass,cse,final flow mode report,-379.6,-250273,-75.8,,,,dc0e7b8,"run I after the routed ECO and fill, extraction read back per corner (hold -67.2 at SS); before that fix the same session read +16.6 / -62.3, wrong"
+cse_fourth_pass,cse,sign-off func,-379.6,-89400,-75.8,,,,dc0e7b8,"run I full sign-off run of signoff/cse.toml; 1,231 setup endpoints at SS; hold -60.4 at SS; estimates (tile views, typical-only bank)"
+cse_fourth_pass,cse,sign-off shift,,,-75.8,,,,dc0e7b8,"run I; hold 1,330 endpoints at FF, scan inputs of the top's flops; output hold -5.8 at FF"
+cse_fourth_pass,cse,ECO trial flow mode,-147.2,-96085,-93.5,,,,dc0e7b8,"trial: the ECO with extraction read back (b6f299c), on run I's route before its ECO; setup repair from -280.7 ps at SS, hold repair over 4,048 endpoints then running"

@@ -60,14 +60,15 @@ scan-shift-tile: $(CHECKS_CELLS)
 	python3 scripts/scan_shift/scan_shift.py $(TILE_FINAL) $(TILE_SCAN) --top cse_tile --chains 4 \
 	    --period-ns 5 --cells $(CHECKS_CELLS) --work $(CHECKS_BUILD)/scan_shift/tile
 
-# The top shifts at 800 MHz on clk, each chain on its phase of the scan_phase Gray count.
+# The top shifts at 800 MHz on clk, each chain on its phase of the scan_phase Gray count. Icarus needs more than
+# the default 15 minutes a run on the final netlists (about 206,000 cells): an hour is allowed.
 scan-shift-top: $(CHECKS_CELLS)
 	@for file in $(TOP_FINAL) $(TOP_SCAN) $(TILE_FINAL); do \
 	    [ -f $$file ] || { echo "scan-shift-top: $$file is missing; the top must be routed and stitched first"; exit 1; }; \
 	done
 	python3 scripts/scan_shift/scan_shift.py $(TOP_FINAL) $(TOP_SCAN) --top cse --chains 32 --phases 4 \
 	    --period-ns 1.25 --cells $(CHECKS_CELLS) --models scripts/fourstate/fakeram_256x128.v \
-	    --extra $(TILE_FINAL) --work $(CHECKS_BUILD)/scan_shift/top
+	    --extra $(TILE_FINAL) --timeout-s 3600 --work $(CHECKS_BUILD)/scan_shift/top
 
 # The four-phase mode on a small netlist with one chain per phase, until the top is stitched
 scan-shift-phases: $(CHECKS_CELLS)

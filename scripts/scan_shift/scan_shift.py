@@ -216,6 +216,8 @@ def main():
     parser.add_argument("--work", required=True, help="build folder of this run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--released-only", action="store_true", help="leave out the run with the resets held low")
+    parser.add_argument("--timeout-s", type=int, default=900,
+                        help="time allowed to each simulation run; a run that takes longer fails")
     arguments = parser.parse_args()
 
     for path in [arguments.netlist, arguments.cells] + arguments.description + arguments.models + arguments.extra:
@@ -285,10 +287,10 @@ def main():
                  for run, plusargs in runs]
     for (run, plusargs), process in zip(runs, processes):
         try:
-            stdout, stderr = process.communicate(timeout=900)
+            stdout, stderr = process.communicate(timeout=arguments.timeout_s)
         except subprocess.TimeoutExpired:
             process.kill()
-            print("SCAN SHIFT FAIL: %s: simulation timed out" % run)
+            print("SCAN SHIFT FAIL: %s: simulation timed out after %d s" % (run, arguments.timeout_s))
             return 1
         result = subprocess.CompletedProcess(process.args, process.returncode, stdout, stderr)
         reports = re.findall(r"^scan_shift: chain (\d+): (\d+) steps, (\d+) bits checked, (\d+) mismatches, "

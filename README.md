@@ -14,64 +14,75 @@ banks.
 
 ![routed update tile, 60.97 x 84.24 um](runs/cse_tile_route.png)
 
-![engine top, detailed-routing trial of run G without the global-route repair (sources of commit 129b13d), 681.8 x 136.4 um: signal wires M2 to M6 over the cell outlines](runs/cse_route_trial.png)
+![engine top, run I after fill (sources of commit dc0e7b8), 681.8 x 136.4 um: signal wires M2 to M7 over the cell outlines](runs/cse_route.png)
 
 ## Status
 
 The update tile is signed off: the full run of the sign-off command on
 `signoff/cse_tile.toml` gives **SIGNOFF PASS** in all three modes. It was
-last rebuilt and signed off from the sources of commit `129b13d` (setup
-+91.7 ps at SS, hold +5.3 ps at FF; record *Engine top, third pass*).
+last rebuilt from the sources of commit `129b13d` and signed off again on
+commit `8bd3f5e` with the same figures (setup +91.7 ps at SS, hold +5.3 ps
+at FF; records *Engine top, third pass* and *fourth pass*).
 
-The engine as a whole is **not signed off**. The placed top meets its
-timing target with ideal clocks (+7.5 ps at SS over every path of func and
-capture, commit `6cf4b49`). After the clock tree, the repair session ends
-at -42.7 ps of setup and -21.1 ps of hold, and the shift hold misses of the
-last pass (-598 ps) are repaired (+5.0 ps at FF). Its global route ends
-without overflow, but the repair there took over an hour and ended at
--214.9 ps on a flow budget for `scan_phase` that has since been changed, so
-the committed flow has not reached detailed routing. A trial routing of the
-same clocked top without that repair ended with no router or antenna
-violations, and on extracted parasitics reads +41.4 ps of setup at SS and
--87.4 ps of hold at SS (-54.3 ps at FF), estimates. No ECO, GDS of the
-committed flow or full top sign-off exists yet (record *Engine top, third
-pass*). Since that run the action merge has a two-entry output buffer
-(commit `71019b9`). The current sources (commit `dc0e7b8`) were taken
-through the clock tree, where the repair session ends at -84.5 ps of setup
-and -17.9 ps of hold. The merge's paths are gone from the worst list, and
-the crossbar grant into the steering head and look-up load enables leads it
-(-127 ps in the report sessions). The top's RTL is not frozen. Every open
-item stands in `signoff/pending` with its figure. The function checks of
-the top pass: design, bench, coverage and mutants.
+The engine as a whole is **not signed off**. Run I took the current sources
+(commit `dc0e7b8`) through the committed flow to detailed routing, the
+routed ECO, fill and GDS, and ran the full sign-off of `signoff/cse.toml`
+on it (record *Engine top, fourth pass*). That run ends SIGNOFF FAIL: 15
+checks failed only on rows of `signoff/pending` written before the route,
+whose items all pass (removed here), and 9 are open misses. The detailed
+router ended with no violation and no antenna violation, and the top's
+function checks pass on the
+final netlist (bench, gate-level runs, coverage, mutants, structure,
+crossings), as do placement, macros, grid, drop, power, corners,
+parasitics and the constraint checks. It misses timing: setup -379.6 ps at
+SS in func (1,231 endpoints: the hold queues' read pointers through the
+crossbar grant into the steering head and look-up registers, and the core
+reset into the action merge), and hold -60.4 ps at SS and -75.8 ps at FF
+(event data ports into the ingress, and the head and look-up registers
+into the next flops' scan inputs). 658 pins break the slew limit at SS. The ECO
+saved its database after extraction, which drops the router's patches, so
+the routing check reads 37,000 rule misses (Min_Area and Corner_Spacing)
+and the layout rules 28,900 on the windows read; the script now saves
+first. The flow's own sessions had read the routed
+top without wire parasitics (+16.6 ps where sign-off reads -379.6 ps); the
+flow now reads its extraction back for each corner and agrees with
+sign-off. Every open item stands in `signoff/pending` with its figure.
+Of the project's own checks on run I, the drop at 1.25 times the heavier
+load (1.14%, estimate), the SLVT share (4.9%), the chain lengths and shift
+edges and the four-state run pass; flat timing fails (its port budgets do
+not follow the tree, and across the tiles' boundary it reads -409.1 ps of
+setup on the core reset and -60.8 ps of hold at FF into tile 4), and the
+top's scan shift simulation ran out of its 15 minutes in Icarus (a run with an hour allowed had not ended when this was written).
+The top's RTL is not frozen: sign-off's worst family calls for the head
+register's load to come off the grant.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, func and capture | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | tile: setup +91.7 ps at SS, hold +5.3 ps at FF (commit `129b13d`) | top third pass |
-| | | top placed: setup +7.5 ps at SS, ideal clocks, every path of func and capture (commit `6cf4b49`, estimate) | top third pass |
-| | | top after the tree: setup -42.7 ps at SS and hold -21.1 ps in the repair session; -154.1 ps and -64.8 ps at FF in the report sessions (commit `6cf4b49`, estimate) | top third pass |
-| | | top after the tree: setup -84.5 ps at SS and hold -17.9 ps in the repair session; -127.1 ps and -74.1 ps at FF in the report sessions (commit `dc0e7b8`, estimate) | top third pass |
-| shift | four 200 MHz phases, 150 ps uncertainty | tile: setup +2,663 ps, hold +5.3 ps at FF | top third pass |
-| | | top after the tree: setup +101.9 ps at SS; hold +5.0 ps at FF after the shift repair (commit `6cf4b49`, estimate) | top third pass |
-| | | top after the tree: setup +34.4 ps at SS; hold +5.1 ps at FF after the shift repair (commit `dc0e7b8`, estimate) | top third pass |
+| clock, func and capture | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | tile: setup +91.7 ps at SS, hold +5.3 ps at FF (sources of `129b13d`, signed off) | tile sign-off |
+| | | top, run I routed: setup -379.6 ps at SS (1,231 endpoints), hold -60.4 ps at SS and -75.8 ps at FF in func; capture setup -379.6 ps, hold -116.9 ps at SS (sources of `dc0e7b8`, estimate) | top sign-off, fourth pass |
+| shift | four 200 MHz phases, 150 ps uncertainty | tile: setup +2,663 ps, hold +5.3 ps at FF | tile sign-off |
+| | | top, run I routed: hold -75.8 ps at FF (1,330 endpoints), output hold -5.8 ps at FF (estimate) | top sign-off, fourth pass |
 | tile throughput | one event every two cycles (495 per kcycle) | 500 per kcycle | tile bench, `+test=workload` |
 | engine throughput | two events per cycle (1,980 per kcycle) | 2,000 per kcycle | engine bench, `+test=workload` |
 | credit loop to tiles 0 and 7 | 8 cycles or fewer | tiles 0 and 7 each take 500 and 499 events per kcycle (a longer loop would throttle them) | engine bench, `+test=credit_end` |
 | outline | about 5:1, tiles in one row | 681.8 x 136.4 um, 5.00:1 | top second pass |
 | tile utilization | 58% | 58.7% routed | tile sign-off |
 | channels between tiles | at most 12 um | 4.53 um | top second pass |
-| layers | tile M1 to M6, top to M7, M8 and M9 power | tile routes M2 to M6; top trial routes M2 to M7 (3,372 um on M7) | tile sign-off, top third pass |
-| SLVT share | at most 25% of cells | tile 4.1% | tile sign-off, `make check-vt-share-tile` |
-| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.29% (sign-off, limit 0.5%); top not analysed, since the committed flow has not routed it | tile sign-off |
-| scan: flops per shift edge | at most 30% | 25.3% (10,558 of 41,674 on phase 1, commit `6cf4b49`) | top third pass |
-| scan: chain lengths | within 5% | 1,281 to 1,320 flops, 3.0% (commit `6cf4b49`) | top third pass |
-| scan: shift hold | met at SS and FF across phases | tile met; top +5.0 ps at FF after the tree and its shift repair (estimate) | tile sign-off, top third pass |
+| layers | tile M1 to M6, top to M7, M8 and M9 power | tile routes M2 to M6; top, run I, routes M2 to M7 | tile sign-off, top fourth pass |
+| SLVT share | at most 25% of cells | tile 4.1%; engine 4.9% (10,095 of 206,138 cells, run I) | `make check-vt-share-tile`, `make check-vt-share-top` |
+| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.29% (sign-off, limit 0.5%); top and tile together 1.14% (VSS in shift; top's worst 1.39%, VSS in func; run I, estimate: the bank's power is an assumed 5 mW) | tile sign-off, `make ir-heavy` |
+| scan: flops per shift edge | at most 30% | 25.3% (10,558 of 41,680 on phase 1, run I) | `make check-shift-edges`, top fourth pass |
+| scan: chain lengths | within 5% | 1,281 to 1,320 flops, 3.0% (run I) | `make check-shift-edges`, top fourth pass |
+| scan: shift hold | met at SS and FF across phases | tile met; top missed, -75.8 ps at FF (run I, estimate) | tile sign-off, top fourth pass |
 | cells | about 24,000 per tile, 16,000 top | tile 14,016 synthesized, 19,802 routed; top 37,201 synthesized at `6cf4b49` (sign-off's bar is 1.5 times the 32,000 of its limits) | tile sign-off, top third pass |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | tile 100%, 100%, 27/30, 16/20; top 100%, 99.5%, 29/30, 18/20 | CI function runs |
 
-Figures marked as estimates rest on the tile's abstract or on the bank's
-typical-only model, with placement parasitics. The run records in `runs/`
+Figures marked as estimates rest on the tile's abstract and Liberty or on
+the bank's typical-only model. The top's figures of run I come from the
+sign-off run on its routed database (commit `dc0e7b8` sources; flow scripts
+of this pass as the record names them). The run records in `runs/`
 give the reports behind each figure, and `runs/runs.csv` has one row per
 stage of each run.
 
@@ -97,9 +108,10 @@ package).
 | `make model` | both Murphi models and their fault runs, about 5 minutes, outside CI |
 | `make cse_tile-views` | the tile from RTL to GDS and its hand-off views, about 25 minutes |
 | `make signoff-tile` | the full sign-off of the tile |
-| `make signoff` | every level to GDS, the sign-off command on each and the project's own checks; hours, outside CI, and not yet run to its end, because the top's committed flow has not yet reached detailed routing |
+| `make signoff` | every level to GDS, the sign-off command on each and the project's own checks; hours, outside CI. It has not been run as one call from a clean checkout: run I ran its steps one by one (record *Engine top, fourth pass*) |
 | `make cse-cts` | the top through its clock tree |
 | `make checks` | four-state runs and the scan shift simulation of the routed tile |
+| `make cse-scan-view`, `make scan-shift-top`, `make check-shift-edges`, `make check-vt-share-top` | the engine's chain description from the routed top, its shift simulation and its chain, edge and Vt checks |
 | `make flat-timing`, `make ir-heavy` | flat timing of the engine and the drop at 1.25 times the heavier load; both need the routed top and fail plainly without it |
 
 Each flow stage saves a database under `build/` and runs again only when
