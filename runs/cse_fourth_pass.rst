@@ -266,12 +266,15 @@ The project's own checks on run I
      - pass: no control output unknown after reset on the final netlists
        (726 cycles, 430 events, 7 APB transfers)
    * - ``make scan-shift-top``
-     - fail: the Icarus run with reset released timed out on the final
-       netlists (about 206,000 cells and 41,680 scan flops); no chain was
-       judged
+     - pass with an hour allowed a run: all 32 chains, 41,680 flops, zero,
+       one and random patterns, out after exactly each chain's length, with
+       reset released and with every reset held low (about 25 minutes).
+       The first run, allowed the old 15 minutes, timed out and judged no
+       chain
    * - ``make flat-timing``
-     - fail in each mode and corner that had ended at landing (func,
-       shift and capture at SS, func at FF). The worst figures are on
+     - fail in all six runs (func, shift and capture at SS and FF; setup
+       -441.9 ps and hold -542.9 ps at SS, hold -379.6 ps at FF, shift
+       -325.2 ps and -244.9 ps at SS). The worst figures are on
        ports, whose budgets in the flat session do not follow the tree as
        sign-off's do (input delays counted from the clock at 0 ps against
        registers clocked at 577 ps): hold -542.9 ps at SS on the event data

@@ -49,10 +49,11 @@ flow now reads its extraction back for each corner and agrees with
 sign-off. Every open item stands in `signoff/pending` with its figure.
 Of the project's own checks on run I, the drop at 1.25 times the heavier
 load (1.14%, estimate), the SLVT share (4.9%), the chain lengths and shift
-edges and the four-state run pass; flat timing fails (its port budgets do
-not follow the tree, and across the tiles' boundary it reads -409.1 ps of
-setup on the core reset and -60.8 ps of hold at FF into tile 4), and the
-top's scan shift simulation ran out of its 15 minutes in Icarus (a run with an hour allowed had not ended when this was written).
+edges, the four-state run and the scan shift simulation of all 32 chains
+(reset released and held low) pass; flat timing fails in all six runs (its
+port budgets do not follow the tree, and across the tiles' boundary it
+reads -409.1 ps of setup on the core reset and -60.8 ps of hold at FF into
+tile 4).
 The top's RTL is not frozen: sign-off's worst family calls for the head
 register's load to come off the grant.
 
@@ -75,7 +76,7 @@ register's load to come off the grant.
 | static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.29% (sign-off, limit 0.5%); top and tile together 1.14% (VSS in shift; top's worst 1.39%, VSS in func; run I, estimate: the bank's power is an assumed 5 mW) | tile sign-off, `make ir-heavy` |
 | scan: flops per shift edge | at most 30% | 25.3% (10,558 of 41,680 on phase 1, run I) | `make check-shift-edges`, top fourth pass |
 | scan: chain lengths | within 5% | 1,281 to 1,320 flops, 3.0% (run I) | `make check-shift-edges`, top fourth pass |
-| scan: shift hold | met at SS and FF across phases | tile met; top missed, -75.8 ps at FF (run I, estimate) | tile sign-off, top fourth pass |
+| scan: shift hold | met at SS and FF across phases | tile met; top missed, -75.8 ps at FF (run I, estimate); all 32 chains shift in simulation of the final netlists | tile sign-off, top fourth pass, `make scan-shift-top` |
 | cells | about 24,000 per tile, 16,000 top | tile 14,016 synthesized, 19,802 routed; top 37,201 synthesized at `6cf4b49` (sign-off's bar is 1.5 times the 32,000 of its limits) | tile sign-off, top third pass |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | tile 100%, 100%, 27/30, 16/20; top 100%, 99.5%, 29/30, 18/20 | CI function runs |
 
@@ -93,7 +94,7 @@ it). It runs the lock check, the function group of the sign-off command
 with coverage and mutants at both levels, the tile through global
 placement, `signoff run --early` on both levels, the floorplan and scan
 check, the four-state runs and the negative test of each of the project's
-own checks. It took 17 minutes on 6 threads in a clean clone with an empty HOME (commit `dc0e7b8`, 14 passed, 0 failed, with two flow runs beside it).
+own checks. It took 15 minutes on 6 threads in a clean clone with an empty HOME (commit `9a61c71`, 14 passed, 0 failed, with other runs beside it).
 
 The project needs these tools on the machine: the sign-off command
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Yosys
