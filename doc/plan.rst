@@ -291,10 +291,20 @@ above; the hold still starts at H. After the release a non-empty hold queue requ
 in order, and its stream's look-up register waits until the queue is
 empty. The events of a connection thus keep their order on each stream.
 
+A hold queue's oldest event waits in an output register, which is the
+queue's request to the crossbar, so that the request starts from registers
+and not from the read pointer's select of four entries. The output
+register loads only while it is empty, from registered state, so the
+grant ends at the occupancy and the output's valid bit: after a grant the
+next event is presented one cycle later, and a queue drains one event
+every two cycles. While the oldest event moves into the output register
+its stream requests nothing, so no later event overtakes it.
+
 The owner used for a grant must be the table's value after the last flip.
 At the flip, each waiting event of the two buckets takes its new owner in
-place, in the look-up registers and in the hold queues, including an event
-that is loaded or pushed in that very cycle. This is the same as looking it
+place, in the look-up registers and in the hold queues (entries and output
+register), including an event that is loaded, pushed or moved in that very
+cycle. This is the same as looking it
 up again in the new table. Because the hold is released on the flip edge,
 each event that leaves a hold queue goes to its bucket's new owner.
 
@@ -395,8 +405,9 @@ the class row of the table at C+1, and at C+2 the controller answers.
    (two copy beats each), writes s's context into t and t's context into
    s. Each operation waits for its crossbar grant. Each tile's copy
    return is registered beside the tile, masked by its valid, and the
-   eight registers pass an OR (only the tile being read drives it) into
-   the controller's buffer in the next cycle. A tile's return that went
+   eight registers pass an OR (only the tile being read drives it) into a
+   register in the centre, from which the controller's buffer takes it in
+   the next cycle. A tile's return that went
    straight across the band into the buffer missed by 172 ps after the
    first clock trees (run record *Engine top, second pass*).
 #. The flip follows once the last two context writes have been granted.
@@ -446,8 +457,9 @@ the request and acknowledge pass synchronisers (``cse_sync``).
   configuration write and while the synchronised core ``cfg_valid`` is
   low. When it is set and the handshake is idle, the 71 configuration bits
   are captured into a snapshot register and ``cfg_req`` rises on the same
-  edge. The core loads the snapshot into its shadows, which feed the
-  tiles, sets ``cfg_valid`` and acknowledges.
+  edge. The core loads the snapshot into its shadows, sets
+  ``cfg_valid`` and acknowledges. The shadows reach each pair of tiles
+  (one phase) through a register of the pair's own, one cycle later.
 * Command. ``MIG_CMD`` and ``OWNER[b]`` reach the core this way. With the
   synchronised core ready low at the start, the access ends at once with
   ``apb_pslverr``. Otherwise ``cmd_req`` rises once the acknowledge is
@@ -495,8 +507,12 @@ Every flop is a mux-D scan flop, and ASAP7's have no asynchronous reset. The
 RTL therefore uses synchronous resets throughout. ``rst_n`` passes a
 two-flop synchroniser on ``clk_ph[0]``, and each low sample restarts a
 counter that releases the core reset 17 cycles after the synchronised
-``rst_n`` is high again. All top units leave reset on the same edge and the
-tiles one edge later, through their input register. The stretch is longer
+``rst_n`` is high again. The counter's output is registered once more in
+each region (each tile slot with its crossbar port, each unit of the bands
+and the configuration side: 17 copies, each on its region's phase clock),
+so that no reset path crosses the outline in one cycle. All top units leave
+reset on the same edge, one edge after the counter, and the tiles one edge
+later, through their input register. The stretch is longer
 than the reset's distribution skew plus the credit and action paths. The
 whole domain is thus in reset together, and no credit or action crosses a
 reset edge. Note that ``rst_n`` must be low at a rising edge of ``clk`` to
@@ -513,7 +529,8 @@ shadows return to their reset values with ``cfg_valid`` low, which makes
 the APB side send the programmed values again. The engine is ready when
 the registered ``clear_done`` of all tiles and ``cfg_valid`` are high,
 about 280 cycles after ``rst_n`` rises (2 for the synchroniser, 17 for
-the stretch, 258 for the tile's clear and its registers). The event
+the stretch, 1 for the distribution, 258 for the tile's clear and its
+registers). The event
 streams accept, and ``act*_valid`` can rise, only from then on. An
 acknowledge that was high when the reset came stays high until the APB
 side drops its request, a command whose answer was not yet sent is
@@ -782,7 +799,8 @@ bank write and address        from registers at the tile's east edge; the bank's
                               50 ps hold is met because the tile's flops are
                               clocked after the bank
 crossbar, copy return         one cycle each way over about 270 um, the
-                              copy return after a register at the tile
+                              copy return after a register at the tile and
+                              one in the centre
 input credit loop             grant to usable credit 6 or 7 cycles, 8 at most
 action credit loop            about 5 cycles, 8 at most
 shift                         5 ns phase clocks and 1.25 ns on ``clk``, 150 ps

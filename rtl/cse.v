@@ -62,6 +62,52 @@ module cse (
     .core_rst_n (core_rst_n)
   );
 
+  // Core reset distribution
+  // The synchroniser's output is registered once more for each region of the outline: each tile slot (the tile
+  // and its crossbar port), each unit of the bands and the configuration side. No reset path then crosses the
+  // outline in one cycle. Every copy has the same latency, so the whole domain still enters and leaves reset in
+  // the same cycle. Each copy runs on its region's phase clock and is kept apart from the copies on the same
+  // phase, which synthesis would otherwise merge into one register.
+  (* keep *) reg [7:0] rst_slot_n;
+  (* keep *) reg       rst_apb_n;
+  (* keep *) reg       rst_ingress_rx_n;
+  (* keep *) reg       rst_ingress_ack_n;
+  (* keep *) reg       rst_ingress_tx_n;
+  (* keep *) reg       rst_steer_n;
+  (* keep *) reg       rst_migrate_n;
+  (* keep *) reg       rst_xbar_n;
+  (* keep *) reg       rst_merge0_n;
+  (* keep *) reg       rst_merge1_n;
+
+  genvar rs;
+  generate
+    for (rs = 0; rs < 8; rs = rs + 1) begin : g_rst_slot
+      always @(posedge clk_ph[rs / 2])
+        rst_slot_n[rs] <= core_rst_n;
+    end
+  endgenerate
+
+  always @(posedge clk_ph[0]) begin
+    rst_ingress_rx_n <= core_rst_n;
+    rst_merge0_n <= core_rst_n;
+  end
+
+  always @(posedge clk_ph[1]) begin
+    rst_apb_n <= core_rst_n;
+    rst_steer_n <= core_rst_n;
+  end
+
+  always @(posedge clk_ph[2]) begin
+    rst_migrate_n <= core_rst_n;
+    rst_xbar_n <= core_rst_n;
+  end
+
+  always @(posedge clk_ph[3]) begin
+    rst_ingress_ack_n <= core_rst_n;
+    rst_ingress_tx_n <= core_rst_n;
+    rst_merge1_n <= core_rst_n;
+  end
+
   // configuration and commands
   wire [15:0] cfg_rto;
   wire [11:0] cfg_rate_ai;
@@ -94,7 +140,7 @@ module cse (
     .pready        (apb_pready),
     .pslverr       (apb_pslverr),
     .clk           (clk_ph[1]),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_apb_n),
     .scan_en       (scan_en),
     .cfg_rto       (cfg_rto),
     .cfg_rate_ai   (cfg_rate_ai),
@@ -123,7 +169,7 @@ module cse (
 
   cse_ingress u_ingress_rx (
     .clk          (clk_ph[0]),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_ingress_rx_n),
     .scan_en      (scan_en),
     .engine_ready (engine_ready),
     .evt_valid    (rx_evt_valid),
@@ -136,7 +182,7 @@ module cse (
 
   cse_ingress u_ingress_ack (
     .clk          (clk_ph[3]),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_ingress_ack_n),
     .scan_en      (scan_en),
     .engine_ready (engine_ready),
     .evt_valid    (ack_evt_valid),
@@ -149,7 +195,7 @@ module cse (
 
   cse_ingress u_ingress_tx (
     .clk          (clk_ph[3]),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_ingress_tx_n),
     .scan_en      (scan_en),
     .engine_ready (engine_ready),
     .evt_valid    (tx_evt_valid),
@@ -183,7 +229,7 @@ module cse (
   cse_steer u_steer (
     .clk           (clk_ph[1]),
     .hold_clk      ({clk_ph[3], clk_ph[2], clk_ph[0]}),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_steer_n),
     .scan_en       (scan_en),
     .in_valid      (ingress_valid),
     .in_data       (ingress_data),
@@ -224,7 +270,7 @@ module cse (
 
   cse_migrate u_migrate (
     .clk           (clk_ph[2]),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_migrate_n),
     .scan_en       (scan_en),
     .clear_done    (tile_clear_done),
     .cfg_valid     (cfg_valid),
@@ -277,7 +323,8 @@ module cse (
 
   cse_xbar u_xbar (
     .clk             (clk_ph[2]),
-    .rst_n           (core_rst_n),
+    .rst_n           (rst_xbar_n),
+    .port_rst_n      (rst_slot_n),
     .scan_en         (scan_en),
     .tile_clk        (tile_clk),
     .stream_valid    (stream_valid),
@@ -308,7 +355,7 @@ module cse (
 
   cse_merge u_merge0 (
     .clk             (clk_ph[0]),
-    .rst_n           (core_rst_n),
+    .rst_n           (rst_merge0_n),
     .scan_en         (scan_en),
     .tile_clk        (tile_clk[3:0]),
     .tile_act_valid  (tile_act_valid[3:0]),
@@ -321,7 +368,7 @@ module cse (
 
   cse_merge u_merge1 (
     .clk             (clk_ph[3]),
-    .rst_n           (core_rst_n),
+    .rst_n           (rst_merge1_n),
     .scan_en         (scan_en),
     .tile_clk        (tile_clk[7:4]),
     .tile_act_valid  (tile_act_valid[7:4]),
@@ -331,6 +378,20 @@ module cse (
     .act_ready       (act1_ready),
     .act_data        (act1_data)
   );
+
+  // Configuration at the tiles
+  // The configuration registers sit on the configuration side at the west end; each pair of tiles (one phase)
+  // takes them through a register of its own, so that no configuration path crosses the outline in one cycle.
+  // A written value reaches the tiles one cycle later.
+  reg [70:0] cfg_pair [0:3];
+
+  genvar cp;
+  generate
+    for (cp = 0; cp < 4; cp = cp + 1) begin : g_cfg_pair
+      always @(posedge clk_ph[cp])
+        cfg_pair[cp] <= {cfg_rto, cfg_rate_ai, cfg_rate_min, cfg_rate_max, cfg_retry_max, cfg_window};
+    end
+  endgenerate
 
   // tiles and their banks
   wire [7:0]    bank_ce;
@@ -348,7 +409,7 @@ module cse (
 
   cse_tile u_tile0 (
     .clk           (clk_ph[0]),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_slot_n[0]),
     .in_valid      (tile_in_valid[0]),
     .in_op         (tile_in_op[2:0]),
     .in_addr       (tile_in_addr[7:0]),
@@ -357,12 +418,12 @@ module cse (
     .clear_done    (tile_clear_done[0]),
     .drain_req     (tile_drain_req[0]),
     .drain_ack     (tile_drain_ack[0]),
-    .cfg_rto       (cfg_rto),
-    .cfg_rate_ai   (cfg_rate_ai),
-    .cfg_rate_min  (cfg_rate_min),
-    .cfg_rate_max  (cfg_rate_max),
-    .cfg_retry_max (cfg_retry_max),
-    .cfg_window    (cfg_window),
+    .cfg_rto       (cfg_pair[0][70:55]),
+    .cfg_rate_ai   (cfg_pair[0][54:43]),
+    .cfg_rate_min  (cfg_pair[0][42:31]),
+    .cfg_rate_max  (cfg_pair[0][30:19]),
+    .cfg_retry_max (cfg_pair[0][18:16]),
+    .cfg_window    (cfg_pair[0][15:0]),
     .copy_valid    (tile_copy_valid[0]),
     .copy_data     (tile_copy_data[63:0]),
     .act_valid     (tile_act_valid[0]),
@@ -390,7 +451,7 @@ module cse (
 
   cse_tile u_tile1 (
     .clk           (clk_ph[0]),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_slot_n[1]),
     .in_valid      (tile_in_valid[1]),
     .in_op         (tile_in_op[5:3]),
     .in_addr       (tile_in_addr[15:8]),
@@ -399,12 +460,12 @@ module cse (
     .clear_done    (tile_clear_done[1]),
     .drain_req     (tile_drain_req[1]),
     .drain_ack     (tile_drain_ack[1]),
-    .cfg_rto       (cfg_rto),
-    .cfg_rate_ai   (cfg_rate_ai),
-    .cfg_rate_min  (cfg_rate_min),
-    .cfg_rate_max  (cfg_rate_max),
-    .cfg_retry_max (cfg_retry_max),
-    .cfg_window    (cfg_window),
+    .cfg_rto       (cfg_pair[0][70:55]),
+    .cfg_rate_ai   (cfg_pair[0][54:43]),
+    .cfg_rate_min  (cfg_pair[0][42:31]),
+    .cfg_rate_max  (cfg_pair[0][30:19]),
+    .cfg_retry_max (cfg_pair[0][18:16]),
+    .cfg_window    (cfg_pair[0][15:0]),
     .copy_valid    (tile_copy_valid[1]),
     .copy_data     (tile_copy_data[127:64]),
     .act_valid     (tile_act_valid[1]),
@@ -432,7 +493,7 @@ module cse (
 
   cse_tile u_tile2 (
     .clk           (clk_ph[1]),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_slot_n[2]),
     .in_valid      (tile_in_valid[2]),
     .in_op         (tile_in_op[8:6]),
     .in_addr       (tile_in_addr[23:16]),
@@ -441,12 +502,12 @@ module cse (
     .clear_done    (tile_clear_done[2]),
     .drain_req     (tile_drain_req[2]),
     .drain_ack     (tile_drain_ack[2]),
-    .cfg_rto       (cfg_rto),
-    .cfg_rate_ai   (cfg_rate_ai),
-    .cfg_rate_min  (cfg_rate_min),
-    .cfg_rate_max  (cfg_rate_max),
-    .cfg_retry_max (cfg_retry_max),
-    .cfg_window    (cfg_window),
+    .cfg_rto       (cfg_pair[1][70:55]),
+    .cfg_rate_ai   (cfg_pair[1][54:43]),
+    .cfg_rate_min  (cfg_pair[1][42:31]),
+    .cfg_rate_max  (cfg_pair[1][30:19]),
+    .cfg_retry_max (cfg_pair[1][18:16]),
+    .cfg_window    (cfg_pair[1][15:0]),
     .copy_valid    (tile_copy_valid[2]),
     .copy_data     (tile_copy_data[191:128]),
     .act_valid     (tile_act_valid[2]),
@@ -474,7 +535,7 @@ module cse (
 
   cse_tile u_tile3 (
     .clk           (clk_ph[1]),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_slot_n[3]),
     .in_valid      (tile_in_valid[3]),
     .in_op         (tile_in_op[11:9]),
     .in_addr       (tile_in_addr[31:24]),
@@ -483,12 +544,12 @@ module cse (
     .clear_done    (tile_clear_done[3]),
     .drain_req     (tile_drain_req[3]),
     .drain_ack     (tile_drain_ack[3]),
-    .cfg_rto       (cfg_rto),
-    .cfg_rate_ai   (cfg_rate_ai),
-    .cfg_rate_min  (cfg_rate_min),
-    .cfg_rate_max  (cfg_rate_max),
-    .cfg_retry_max (cfg_retry_max),
-    .cfg_window    (cfg_window),
+    .cfg_rto       (cfg_pair[1][70:55]),
+    .cfg_rate_ai   (cfg_pair[1][54:43]),
+    .cfg_rate_min  (cfg_pair[1][42:31]),
+    .cfg_rate_max  (cfg_pair[1][30:19]),
+    .cfg_retry_max (cfg_pair[1][18:16]),
+    .cfg_window    (cfg_pair[1][15:0]),
     .copy_valid    (tile_copy_valid[3]),
     .copy_data     (tile_copy_data[255:192]),
     .act_valid     (tile_act_valid[3]),
@@ -516,7 +577,7 @@ module cse (
 
   cse_tile u_tile4 (
     .clk           (clk_ph[2]),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_slot_n[4]),
     .in_valid      (tile_in_valid[4]),
     .in_op         (tile_in_op[14:12]),
     .in_addr       (tile_in_addr[39:32]),
@@ -525,12 +586,12 @@ module cse (
     .clear_done    (tile_clear_done[4]),
     .drain_req     (tile_drain_req[4]),
     .drain_ack     (tile_drain_ack[4]),
-    .cfg_rto       (cfg_rto),
-    .cfg_rate_ai   (cfg_rate_ai),
-    .cfg_rate_min  (cfg_rate_min),
-    .cfg_rate_max  (cfg_rate_max),
-    .cfg_retry_max (cfg_retry_max),
-    .cfg_window    (cfg_window),
+    .cfg_rto       (cfg_pair[2][70:55]),
+    .cfg_rate_ai   (cfg_pair[2][54:43]),
+    .cfg_rate_min  (cfg_pair[2][42:31]),
+    .cfg_rate_max  (cfg_pair[2][30:19]),
+    .cfg_retry_max (cfg_pair[2][18:16]),
+    .cfg_window    (cfg_pair[2][15:0]),
     .copy_valid    (tile_copy_valid[4]),
     .copy_data     (tile_copy_data[319:256]),
     .act_valid     (tile_act_valid[4]),
@@ -558,7 +619,7 @@ module cse (
 
   cse_tile u_tile5 (
     .clk           (clk_ph[2]),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_slot_n[5]),
     .in_valid      (tile_in_valid[5]),
     .in_op         (tile_in_op[17:15]),
     .in_addr       (tile_in_addr[47:40]),
@@ -567,12 +628,12 @@ module cse (
     .clear_done    (tile_clear_done[5]),
     .drain_req     (tile_drain_req[5]),
     .drain_ack     (tile_drain_ack[5]),
-    .cfg_rto       (cfg_rto),
-    .cfg_rate_ai   (cfg_rate_ai),
-    .cfg_rate_min  (cfg_rate_min),
-    .cfg_rate_max  (cfg_rate_max),
-    .cfg_retry_max (cfg_retry_max),
-    .cfg_window    (cfg_window),
+    .cfg_rto       (cfg_pair[2][70:55]),
+    .cfg_rate_ai   (cfg_pair[2][54:43]),
+    .cfg_rate_min  (cfg_pair[2][42:31]),
+    .cfg_rate_max  (cfg_pair[2][30:19]),
+    .cfg_retry_max (cfg_pair[2][18:16]),
+    .cfg_window    (cfg_pair[2][15:0]),
     .copy_valid    (tile_copy_valid[5]),
     .copy_data     (tile_copy_data[383:320]),
     .act_valid     (tile_act_valid[5]),
@@ -600,7 +661,7 @@ module cse (
 
   cse_tile u_tile6 (
     .clk           (clk_ph[3]),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_slot_n[6]),
     .in_valid      (tile_in_valid[6]),
     .in_op         (tile_in_op[20:18]),
     .in_addr       (tile_in_addr[55:48]),
@@ -609,12 +670,12 @@ module cse (
     .clear_done    (tile_clear_done[6]),
     .drain_req     (tile_drain_req[6]),
     .drain_ack     (tile_drain_ack[6]),
-    .cfg_rto       (cfg_rto),
-    .cfg_rate_ai   (cfg_rate_ai),
-    .cfg_rate_min  (cfg_rate_min),
-    .cfg_rate_max  (cfg_rate_max),
-    .cfg_retry_max (cfg_retry_max),
-    .cfg_window    (cfg_window),
+    .cfg_rto       (cfg_pair[3][70:55]),
+    .cfg_rate_ai   (cfg_pair[3][54:43]),
+    .cfg_rate_min  (cfg_pair[3][42:31]),
+    .cfg_rate_max  (cfg_pair[3][30:19]),
+    .cfg_retry_max (cfg_pair[3][18:16]),
+    .cfg_window    (cfg_pair[3][15:0]),
     .copy_valid    (tile_copy_valid[6]),
     .copy_data     (tile_copy_data[447:384]),
     .act_valid     (tile_act_valid[6]),
@@ -642,7 +703,7 @@ module cse (
 
   cse_tile u_tile7 (
     .clk           (clk_ph[3]),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_slot_n[7]),
     .in_valid      (tile_in_valid[7]),
     .in_op         (tile_in_op[23:21]),
     .in_addr       (tile_in_addr[63:56]),
@@ -651,12 +712,12 @@ module cse (
     .clear_done    (tile_clear_done[7]),
     .drain_req     (tile_drain_req[7]),
     .drain_ack     (tile_drain_ack[7]),
-    .cfg_rto       (cfg_rto),
-    .cfg_rate_ai   (cfg_rate_ai),
-    .cfg_rate_min  (cfg_rate_min),
-    .cfg_rate_max  (cfg_rate_max),
-    .cfg_retry_max (cfg_retry_max),
-    .cfg_window    (cfg_window),
+    .cfg_rto       (cfg_pair[3][70:55]),
+    .cfg_rate_ai   (cfg_pair[3][54:43]),
+    .cfg_rate_min  (cfg_pair[3][42:31]),
+    .cfg_rate_max  (cfg_pair[3][30:19]),
+    .cfg_retry_max (cfg_pair[3][18:16]),
+    .cfg_window    (cfg_pair[3][15:0]),
     .copy_valid    (tile_copy_valid[7]),
     .copy_data     (tile_copy_data[511:448]),
     .act_valid     (tile_act_valid[7]),

@@ -2,6 +2,14 @@
 // each with its owner tile. When the steering entries flip, the owner of
 // every entry of the two buckets is rewritten in place, which is the same
 // as looking it up again in the new table.
+//
+// The oldest event waits in an output register, so that the crossbar
+// request (valid, tile and data) starts from registers and not from the
+// read pointer's select. The output register loads only while it is empty,
+// from registered state, so the crossbar's grant ends at the occupancy and
+// the output's valid bit: after a grant the next event is presented one
+// cycle later. The queue drains at most one event every two cycles, which
+// matters only for the four events of a hold.
 module cse_hold_queue (
   input  wire         clk,
   input  wire         rst_n,
@@ -14,6 +22,7 @@ module cse_hold_queue (
 
   output wire         nonempty,
   output wire         full,
+  output wire         head_valid,
   output wire [127:0] head_data,
   output wire [2:0]   head_owner,
 
@@ -28,7 +37,16 @@ module cse_hold_queue (
   wire [11:0]  owner;
   reg  [1:0]   write_ptr;
   reg  [1:0]   read_ptr;
+  // events in the queue, the output register included
   reg  [2:0]   count;
+  // events in the entries, not yet in the output register
+  reg  [2:0]   stored;
+  reg          out_valid;
+  reg  [127:0] out_data;
+  reg  [2:0]   out_owner;
+
+  // the output register takes the oldest entry while it is empty
+  wire out_load = ~out_valid & (stored != 3'd0);
 
   // occupancy
   always @(posedge clk) begin
@@ -36,12 +54,16 @@ module cse_hold_queue (
       write_ptr <= 2'd0;
       read_ptr <= 2'd0;
       count <= 3'd0;
+      stored <= 3'd0;
+      out_valid <= 1'b0;
     end else begin
       if (push)
         write_ptr <= write_ptr + 2'd1;
-      if (pop)
+      if (out_load)
         read_ptr <= read_ptr + 2'd1;
       count <= count + {2'b00, push} - {2'b00, pop};
+      stored <= stored + {2'b00, push} - {2'b00, out_load};
+      out_valid <= out_load | (out_valid & ~pop);
     end
   end
 
@@ -93,23 +115,63 @@ module cse_hold_queue (
     end
   endgenerate
 
-  assign nonempty = (count != 3'd0);
-  assign full = (count == 3'd4);
-  // head select
-  reg [127:0] head_data_sel;
-  reg [2:0]   head_owner_sel;
+  // oldest entry
+  reg [127:0] oldest_data;
+  reg [2:0]   oldest_owner;
   integer     h;
 
   always @* begin
-    head_data_sel = 128'd0;
-    head_owner_sel = 3'd0;
+    oldest_data = 128'd0;
+    oldest_owner = 3'd0;
     for (h = 0; h < 4; h = h + 1) begin
-      head_data_sel = head_data_sel | (data[128*h +: 128] & {128{read_ptr == h[1:0]}});
-      head_owner_sel = head_owner_sel | (owner[3*h +: 3] & {3{read_ptr == h[1:0]}});
+      oldest_data = oldest_data | (data[128*h +: 128] & {128{read_ptr == h[1:0]}});
+      oldest_owner = oldest_owner | (owner[3*h +: 3] & {3{read_ptr == h[1:0]}});
     end
   end
 
-  assign head_data = head_data_sel;
-  assign head_owner = head_owner_sel;
+  // output register; its owner is rewritten by a flip like the entries', and an entry that moves in during a
+  // flip takes the new owner with it
+  wire [7:0] oldest_bucket = oldest_data[7:0];
+  wire [7:0] out_bucket = out_data[7:0];
+  reg  [2:0] oldest_owner_fixed;
+  reg  [2:0] out_owner_fixed;
+
+  always @* begin
+    if (flip & (oldest_bucket == flip_bucket_a))
+      oldest_owner_fixed = flip_owner_a;
+    else if (flip & (oldest_bucket == flip_bucket_b))
+      oldest_owner_fixed = flip_owner_b;
+    else
+      oldest_owner_fixed = oldest_owner;
+    if (flip & (out_bucket == flip_bucket_a))
+      out_owner_fixed = flip_owner_a;
+    else if (flip & (out_bucket == flip_bucket_b))
+      out_owner_fixed = flip_owner_b;
+    else
+      out_owner_fixed = out_owner;
+  end
+
+  wire out_data_clk;
+
+  cse_clock_gate u_gate_out (
+    .clk     (clk),
+    .en      (out_load),
+    .test_en (scan_en),
+    .gclk    (out_data_clk)
+  );
+
+  always @(posedge out_data_clk)
+    out_data <= oldest_data;
+
+  always @(posedge clk) begin
+    if (out_load | flip)
+      out_owner <= out_load ? oldest_owner_fixed : out_owner_fixed;
+  end
+
+  assign nonempty = (count != 3'd0);
+  assign full = (count == 3'd4);
+  assign head_valid = out_valid;
+  assign head_data = out_data;
+  assign head_owner = out_owner;
 
 endmodule

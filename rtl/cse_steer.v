@@ -4,6 +4,8 @@
 // the lookup register and then requests its owner tile. An event of a held
 // bucket is never requested; it moves into its stream's hold queue, and once
 // the hold is released that queue is served before the lookup register.
+// The request to the crossbar starts from registers: the lookup register or
+// the hold queue's output register, selected by registered state.
 // When the two entries of a migration flip, every waiting event of the two
 // buckets takes its new owner in place.
 module cse_steer (
@@ -117,6 +119,7 @@ module cse_steer (
 
       wire         hq_nonempty;
       wire         hq_full;
+      wire         hq_head_valid;
       wire [127:0] hq_data;
       wire [2:0]   hq_owner;
 
@@ -154,10 +157,11 @@ module cse_steer (
           lookup_owner_fixed = lookup_owner;
       end
 
-      // request: the hold queue first once the hold is released
+      // request: the hold queue first once the hold is released; while its oldest event moves into the queue's
+      // output register the stream requests nothing, so no later event overtakes it
       wire hq_first = hq_nonempty & ~hold_active;
 
-      assign req_valid[s] = hq_first | (lookup_valid & ~lookup_held);
+      assign req_valid[s] = hq_first ? hq_head_valid : (lookup_valid & ~lookup_held);
       assign req_tile[3*s +: 3] = hq_first ? hq_owner : lookup_owner;
       assign req_data[128*s +: 128] = hq_first ? hq_data : lookup_data;
 
@@ -219,6 +223,7 @@ module cse_steer (
         .pop           (hq_pop),
         .nonempty      (hq_nonempty),
         .full          (hq_full),
+        .head_valid    (hq_head_valid),
         .head_data     (hq_data),
         .head_owner    (hq_owner),
         .flip          (flip),

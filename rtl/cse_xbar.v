@@ -8,6 +8,8 @@
 module cse_xbar (
   input  wire          clk,
   input  wire          rst_n,
+  // each tile port's reset, a copy of the core reset registered in its tile slot
+  input  wire [7:0]    port_rst_n,
   input  wire          scan_en,
   input  wire [7:0]    tile_clk,
 
@@ -133,8 +135,17 @@ module cse_xbar (
 
   always @(posedge mig_bus_clk) begin
     mig_bus_data <= mig_data;
-    mig_bus_op <= mig_op;
     mig_bus_addr <= mig_addr;
+  end
+
+  // The operation takes a reset and a plain enable: the controller drives some of its bits constant, and
+  // without a reset synthesis replaced those registers by their constant, leaving the ports' operation
+  // registers without an RTL partner.
+  always @(posedge clk) begin
+    if (!rst_n)
+      mig_bus_op <= 3'd0;
+    else if (mig_grant)
+      mig_bus_op <= mig_op;
   end
 
   // tile ports
@@ -145,7 +156,7 @@ module cse_xbar (
     for (t = 0; t < 8; t = t + 1) begin : g_port
       cse_xbar_port u_port (
         .clk            (tile_clk[t]),
-        .rst_n          (rst_n),
+        .rst_n          (port_rst_n[t]),
         .scan_en        (scan_en),
         .sel_valid      (sel_valid[t]),
         .sel_source     (sel_source[4*t +: 4]),
@@ -169,11 +180,26 @@ module cse_xbar (
 
   // Only the tile that the migration controller reads returns a copy, so
   // the returns are simply ORed together. Each comes through its register
-  // at the tile, a cycle after the tile drives it, and the controller's
-  // buffer takes it in the cycle it arrives.
-  assign copy_valid = |copy_return_valid;
-  assign copy_data = copy_return_data[63:0] | copy_return_data[127:64] | copy_return_data[191:128] |
-                     copy_return_data[255:192] | copy_return_data[319:256] | copy_return_data[383:320] |
-                     copy_return_data[447:384] | copy_return_data[511:448];
+  // at the tile, a cycle after the tile drives it, and through a second
+  // register here in the centre, since the ports span the outline; the
+  // controller's buffer takes it in the cycle it arrives from there.
+  reg        copy_valid_q;
+  reg [63:0] copy_data_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      copy_valid_q <= 1'b0;
+    else
+      copy_valid_q <= |copy_return_valid;
+  end
+
+  always @(posedge clk) begin
+    copy_data_q <= copy_return_data[63:0] | copy_return_data[127:64] | copy_return_data[191:128] |
+                   copy_return_data[255:192] | copy_return_data[319:256] | copy_return_data[383:320] |
+                   copy_return_data[447:384] | copy_return_data[511:448];
+  end
+
+  assign copy_valid = copy_valid_q;
+  assign copy_data = copy_data_q;
 
 endmodule

@@ -57,6 +57,12 @@ if {[info exists synth_blackboxes]} {
     hierarchy -top $design
 }
 
+# Registers that the RTL marks (* keep *), such as a level's copies of its reset for each region, stay apart:
+# synthesis would otherwise merge registers with the same input and clock into one. The mark is on the wire, so it
+# is copied to the register that drives the wire.
+yosys proc
+yosys setattr -set keep 1 a:keep w:* %i {%ci1:+[Q]} c:* %i
+
 # Generic synthesis
 # No full-adder extraction: adders stay as gates that ABC maps for delay, with log-depth carry chains.
 synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
