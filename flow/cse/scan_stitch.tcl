@@ -1,4 +1,4 @@
-# Engine top scan stitching after global placement: the top's flops of each phase, cut into segments ahead of
+# Engine top scan stitching after global placement: the top's flops of each phase, cut into segments behind
 # that phase's tile chains
 
 set block [ord::get_db_block]
@@ -214,35 +214,35 @@ for {set phase 0} {$phase < 4} {incr phase} {
 
         set order [grouped_order $segment]
 
-        # Chain input through a port buffer at its pin; the tile's chain input leaves the port.
+        # Chain input: the tile's chain input stays on its scan input port, as the RTL connects it, so that
+        # the synthesised tile inputs and the final ones agree. It is reached through a port buffer at the pin
+        # and an entry buffer at the tile's pin, which give the shift path from the port some hold margin.
         set tile_inst [$block findInst u_tile$tile]
         set tile_in [$tile_inst findITerm $scan_in_port\[$tile_chain\]]
         set tile_out [$tile_inst findITerm $scan_out_port\[$tile_chain\]]
-        $tile_in disconnect
         set in_bterm [$block findBTerm $scan_in_port\[$chain\]]
         set in_net [$in_bterm getNet]
-        if {$in_net eq "NULL"} {
-            set in_net [odb::dbNet_create $block $scan_in_port\[$chain\]]
-            $in_bterm connect $in_net
+        if {$in_net eq "NULL" || [$tile_in getNet] ne $in_net} {
+            error "u_tile$tile $scan_in_port\[$tile_chain\] is not on the port $scan_in_port\[$chain\]"
         }
+        $tile_in disconnect
         set pin_box [[lindex [$in_bterm getBPins] 0] getBBox]
         set link [new_buffer [lindex $synth_port_buffer 0] ${scan_in_port}_buffer_$chain $in_net \
             [list [$pin_box xMin] [$core yMin]]]
-
-        foreach flop $order {
-            [$flop findITerm SI] connect $link
-            set link [driven_net [$flop findITerm QN] [$flop getName]_scan]
-        }
-
-        # Entry into the tile
-        # The tile's flops are clocked later than the top's, by the tile's own tree, so the chain enters
-        # through a buffer at the tile's pin to give the shift path some hold margin of its own.
         lassign [iterm_location $tile_in] x y
         set y [expr {[[$tile_inst getBBox] yMin] - 2 * $row_height}]
         set link [new_buffer $scan_entry_buffer ${scan_in_port}_entry_$chain $link [list $x $y]]
         $tile_in connect $link
 
-        # Chain output: the port buffer, which the RTL ties low, now takes the tile's chain output
+        # From the tile's chain output through the top's segment to the chain output. The tile's flops are
+        # clocked later than the top's, by the tile's own tree, so the step out of the tile has hold margin.
+        set link [driven_net $tile_out u_tile${tile}_${scan_out_port}_$tile_chain]
+        foreach flop $order {
+            [$flop findITerm SI] connect $link
+            set link [driven_net [$flop findITerm QN] [$flop getName]_scan]
+        }
+
+        # Chain output: the port buffer, which the RTL ties low, now takes the segment's last scan output
         set out_net [[$block findBTerm $scan_out_port\[$chain\]] getNet]
         set out_buffer ""
         foreach iterm [$out_net getITerms] {
@@ -253,10 +253,10 @@ for {set phase 0} {$phase < 4} {incr phase} {
         }
         set buffer_in [$out_buffer findITerm [lindex $synth_port_buffer 1]]
         $buffer_in disconnect
-        $buffer_in connect [driven_net $tile_out u_tile${tile}_${scan_out_port}_$tile_chain]
+        $buffer_in connect $link
         set length [expr {$count + [lindex $tile_lengths $tile_chain]}]
         lappend lengths $length
-        puts "scan chain $chain: $count of the top's flops, then tile $tile chain $tile_chain, $length flops"
+        puts "scan chain $chain: tile $tile chain $tile_chain, then $count of the top's flops, $length flops"
     }
     if {$start != [llength $members]} {
         error "phase $phase: [expr {[llength $members] - $start}] units left off the chains"
