@@ -68,7 +68,10 @@ if {[design_is_routed]} {
 }
 est::set_parasitics_src placement
 
+# Slew and load first, on the extracted wires: the routed top broke the slew limit at 658 pins (run I), which no
+# step after the tree had repaired.
 if {$eco_setup} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin {*}[repair_setup_options]
 }
 set_dont_use $hold_dont_use
