@@ -156,19 +156,17 @@ if {[llength $unannotated]} {
     fail "[llength $unannotated] drivers without parasitics, first: [lrange $unannotated 0 4]"
 }
 
-# Constraints
-set ::SIGNOFF_MODE $mode
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-
-# Scan enable
+# Constraints and scan enable
 # OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, which leaves every register behind
 # it unclocked. The mode's scan_en value is therefore moved from the port to the select pins of the scan flops,
 # and in func and capture to the test enables of the clock gates as well. In shift the clock gates see scan_en
 # as a free input with the scan ports' budget of 40% of the period outside.
-unset_case_analysis [get_ports scan_en]
+# In func and capture the move is made while the constraints are read: with scan_en held at 0 on its port the
+# phase gates' enables are constant and no register is clocked, so the port budgets, which count from the
+# registers' mean clock arrival, would fall back to the clock's edge at 0 ps.
+set ::SIGNOFF_MODE $mode
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
 set scan_en_value [expr {$mode eq "shift" ? 1 : 0}]
 set scan_cells [expr {$scan_en_value ? "ref_name =~ SDF*" : "ref_name =~ SDF* || ref_name =~ ICG*"}]
 set scan_selects {}
@@ -177,10 +175,31 @@ foreach cell [get_cells -hierarchical -filter $scan_cells *] {
 }
 if {![llength $scan_selects]} {
     fail "no scan flop found"
-} else {
-    set_case_analysis $scan_en_value [get_pins $scan_selects]
 }
-if {$scan_en_value} {
+set scan_en_moved 0
+if {!$scan_en_value && [llength $scan_selects]} {
+    rename ::set_case_analysis ::flat_set_case_analysis
+    proc ::set_case_analysis {value objects} {
+        if {[llength $objects] == 1 && [get_full_name $objects] eq "scan_en" && [get_ports -quiet scan_en] ne ""} {
+            ::flat_set_case_analysis $value [get_pins $::scan_selects]
+            incr ::scan_en_moved
+            return
+        }
+        ::flat_set_case_analysis $value $objects
+    }
+}
+read_sdc $::env(FLAT_SDC)
+if {!$scan_en_value && [llength $scan_selects]} {
+    rename ::set_case_analysis {}
+    rename ::flat_set_case_analysis ::set_case_analysis
+    if {$scan_en_moved != 1} {
+        fail "the constraints held scan_en $scan_en_moved times in $mode, expected once"
+    }
+}
+set_propagated_clock [all_clocks]
+if {$scan_en_value && [llength $scan_selects]} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis $scan_en_value [get_pins $scan_selects]
     set scan_en_outside [expr {0.4 * [get_property [get_clocks clk] period]}]
     set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival clk] -max $scan_en_outside [get_ports scan_en]
