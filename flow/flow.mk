@@ -77,7 +77,7 @@ flow_command_stream = klayout -zz -rd design=$$FLOW_DESIGN -rd def_file=$$FLOW_B
 	-rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS) $$FLOW_MACRO_LEFS" \
 	-rd gds_files="$(FLOW_CELL_GDS) $$FLOW_MACRO_GDS" -rd lef_only="$$FLOW_LEF_ONLY" -r flow/scripts/stream.py
 flow_command_route_picture = klayout -zz -rd def_file=$$FLOW_BUILD/$(1).def -rd png=$$FLOW_BUILD/reports/$(1).png \
-	-rd lefs="$(FLOW_LEFS) $$FLOW_MACRO_LEFS" -rd width=$${FLOW_PICTURE_SIZE% *} -rd height=$${FLOW_PICTURE_SIZE#* } -rd routed=1 \
+	-rd lefs="$(FLOW_LEFS) $$FLOW_MACRO_LEFS" -rd width=$${FLOW_PICTURE_SIZE% *} -rd height=$${FLOW_PICTURE_SIZE\#* } -rd routed=1 \
 	-r flow/scripts/picture.py
 
 # Timing in every mode, each in a session of its own
