@@ -93,4 +93,16 @@ flat-timing-negative:
 	fi
 	@grep "holds the parasitics of 'cse', not of cse_tile" $(FLAT_BUILD)/negative/wrong_spef.log \
 	    || { cat $(FLAT_BUILD)/negative/wrong_spef.log; echo "flat_timing failed, but not on the SPEF's design"; exit 1; }
-	@echo "flat_timing finds the unclocked tile and refuses the top's SPEF as the tile's"
+	sed '/set_case_analysis 0 \[get_ports scan_en\]/d' $(FLAT_INPUTS)/cse.sdc > $(FLAT_BUILD)/negative/cse_no_scan_en.sdc
+	@if cmp -s $(FLAT_INPUTS)/cse.sdc $(FLAT_BUILD)/negative/cse_no_scan_en.sdc; then \
+	    echo "flat-timing-negative: FAIL, removing the scan enable's case changed nothing"; exit 1; \
+	fi
+	@if FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_NETLIST=$(FLAT_INPUTS)/cse.v FLAT_TOP_SPEF=$(FLAT_INPUTS)/cse_SS.spef \
+	    FLAT_TILE_NETLIST=$(FLAT_INPUTS)/cse_tile.v FLAT_TILE_SPEF=$(FLAT_INPUTS)/cse_tile_SS.spef FLAT_DRY_RUN=0 \
+	    FLAT_REPORTS=$(FLAT_BUILD)/negative/no_scan_en FLAT_SDC=$(FLAT_BUILD)/negative/cse_no_scan_en.sdc THREADS=$(FLAT_THREADS) \
+	    FLOW_HOME=$(FLOW_HOME) sta -no_splash -no_init -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/negative/no_scan_en.log 2>&1; then \
+	    echo "flat_timing passed constraints that never hold the scan enable in func"; exit 1; \
+	fi
+	@grep "held scan_en 0 times in func" $(FLAT_BUILD)/negative/no_scan_en.log \
+	    || { grep -E "^(FAIL|Error)" $(FLAT_BUILD)/negative/no_scan_en.log; echo "flat_timing failed, but not on the scan enable"; exit 1; }
+	@echo "flat_timing finds the unclocked tile, refuses the top's SPEF as the tile's and constraints without the scan enable's case"
