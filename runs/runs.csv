@@ -59,3 +59,5 @@ cse_fourth_pass,cse,final flow mode report,-379.6,-250273,-75.8,,,,dc0e7b8,"run 
 cse_fourth_pass,cse,sign-off func,-379.6,-89400,-75.8,,,,dc0e7b8,"run I full sign-off run of signoff/cse.toml; 1,231 setup endpoints at SS; hold -60.4 at SS; estimates (tile views, typical-only bank)"
 cse_fourth_pass,cse,sign-off shift,,,-75.8,,,,dc0e7b8,"run I; hold 1,330 endpoints at FF, scan inputs of the top's flops; output hold -5.8 at FF"
 cse_fourth_pass,cse,ECO trial flow mode,-147.2,-96085,-93.5,,,,dc0e7b8,"trial: the ECO with extraction read back (b6f299c), on run I's route before its ECO; setup repair from -280.7 ps at SS, hold repair over 4,048 endpoints then running"
+cse_fifth_pass,cse_tile,final flow mode report,6.6,0,4.1,,0,,69ac1e3,"tile rebuilt by make with the committed flow, six threads; extraction read back; func and capture +119.1 at SS; insertion 206.2 to 237.0 ps at SS"
+cse_fifth_pass,cse_tile,sign-off,119.1,0,4.1,,0,2894,69ac1e3,"same abstract and netlist as the 129b13d build; SIGNOFF PASS with the record renewed (setup had moved from 91.7)"
