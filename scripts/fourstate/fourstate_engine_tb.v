@@ -4,9 +4,10 @@
 module fourstate_engine_tb;
 
     // Both resets pass a two-flop synchroniser. The core reset is registered
-    // once more in the stretch counter, so the top's own registers are reset
-    // at the fourth clk edge, and the APB registers at the third apb_pclk edge.
-    localparam CORE_RESET_LATENCY = 4;
+    // once more in the stretch counter and once more in each region's copy
+    // (the plan's Clocks and resets), so the top's own registers are reset at
+    // the fifth clk edge, and the APB registers at the third apb_pclk edge.
+    localparam CORE_RESET_LATENCY = 5;
     localparam APB_RESET_LATENCY = 3;
     localparam CORE_RESET_CYCLES = 8;
     localparam APB_RESET_CYCLES = 4;
