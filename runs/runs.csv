@@ -61,3 +61,10 @@ cse_fourth_pass,cse,sign-off shift,,,-75.8,,,,dc0e7b8,"run I; hold 1,330 endpoin
 cse_fourth_pass,cse,ECO trial flow mode,-147.2,-96085,-93.5,,,,dc0e7b8,"trial: the ECO with extraction read back (b6f299c), on run I's route before its ECO; setup repair from -280.7 ps at SS, hold repair over 4,048 endpoints then running"
 cse_fifth_pass,cse_tile,final flow mode report,6.6,0,4.1,,0,,69ac1e3,"tile rebuilt by make with the committed flow, six threads; extraction read back; func and capture +119.1 at SS; insertion 206.2 to 237.0 ps at SS"
 cse_fifth_pass,cse_tile,sign-off,119.1,0,4.1,,0,2894,69ac1e3,"same abstract and netlist as the 129b13d build; SIGNOFF PASS with the record renewed (setup had moved from 91.7)"
+cse_fifth_pass,cse,detailed placement flow mode,14.7,0,-5.5,,,,c093e68,"run K, estimate; new RTL; SS, ideal clocks, after repair"
+cse_fifth_pass,cse,clock tree flow mode,-219.3,-162171,-101.6,,,,c093e68,"run K, estimate; report session with the platform's clock wire estimate; repair session -117.0 ps after repair, 3,684 hold buffers; shift session +11.1 / +5.0"
+cse_fifth_pass,cse,global route,,,,0,,,c093e68,"run K; 25 extra rounds to no overflow (run I 13); 1,110,558 um; 36 min 41 s; no repair"
+cse_fifth_pass,cse,detailed route flow mode,-562.1,-532324,-372.3,,0,,c093e68,"run K, estimate; 29,868 / 5,928 / 4,080 / 144 / 1 / 1 / 0 violations, 43 min 56 s; extracted; the phase 3 branch to the hold queues up to 650 ps late"
+cse_fifth_pass,cse,routed ECO stopped,-538.2,,-367.1,,,,cb14fa2,"run K; slew repair of 631 nets, setup repair, 259 hold buffers, 229 endpoints left for want of setup slack; stopped in its global route"
+cse_fifth_pass,cse,sign-off func,-562.1,-525700,-372.3,,,,c093e68,"run K2 (run K's route without the ECO, fill, GDS); 1,233 setup endpoints at SS; hold -301.5 at SS; insertion 321 to 1,022 ps at SS; estimates (tile views, typical-only bank)"
+cse_fifth_pass,cse,sign-off shift,-427.9,-3385,-348.1,,,,c093e68,"run K2; hold 1,125 endpoints at FF"
