@@ -64,6 +64,12 @@ set phase_gate_pattern {u_clkctl.u_gate_ph(\d)[./]}
 set north_pin_pitch 0.48
 set west_pin_pitch 0.96
 
+# Port buffers
+# As in the tile, every switching port gets a buffer of its own at its pin before the repairs (detail.tcl). The
+# buffers from synthesis alone did not last: run O's sign-off found 208 ports that met logic directly, among them
+# action outputs driven by an AOI21 and APB address inputs with a fanout of seven.
+set port_buffer {BUFx2_ASAP7_75t_R A Y}
+
 # Power grid
 # Rails and the M5 and M6 straps serve the bands and channels; the M7 straps reach the tiles' M6 pins, and the
 # M5 straps over the banks their M4 pins. M8 and M9 carry the current from the bumps. The M9 pitch is an eighth
