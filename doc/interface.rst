@@ -436,8 +436,8 @@ way.
 Configuration and status registers
 ----------------------------------
 
-The APB slave has no wait states except where stated, and every register
-is 32 bits wide. Unused bits read 0 and ignore writes. An address not in
+The APB slave answers every transfer after one wait state, and after more
+where stated; every register is 32 bits wide. Unused bits read 0 and ignore writes. An address not in
 the table reads 0 and completes without error.
 
 .. list-table::

@@ -451,11 +451,19 @@ APB slave
 ~~~~~~~~~
 
 ``cse_apb`` at the west end holds the configuration registers of the
-interface on the APB clock. A plain register access has no wait states
-(the setup phase is sampled at edge A, and ``apb_pready``, ``apb_prdata``
-and ``apb_pslverr`` are registered at A). A transfer starts on
-``apb_psel`` with ``apb_pready`` low, and one whose setup phase fell in
-reset is answered after wait states. Three four-phase handshakes cross to
+interface on the APB clock. Every APB input passes a register before any
+logic: in capture mode the domain runs on ``clk`` and its ports have half
+of that clock's period outside, which left no room for the address decode
+and the read multiplexer (run O: -565 ps from ``apb_paddr`` into
+``apb_prdata`` at SS, record Engine top, sixth pass). A plain register
+access therefore has one wait state (the setup phase is registered at edge
+A and seen in the access phase, and ``apb_pready``, ``apb_prdata`` and
+``apb_pslverr`` are registered at the next edge B). A transfer starts on
+the registered ``apb_psel`` with ``apb_pready`` low, and one whose setup
+phase fell in reset is answered after wait states. The register still
+shows a transfer's access phase in the cycle after its answer, so that
+transfer counts as answered until the register shows ``apb_penable``
+low. Three four-phase handshakes cross to
 the core. Each holds its data stable while the request is up, and only
 the request and acknowledge pass synchronisers (``cse_sync``).
 

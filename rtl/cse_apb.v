@@ -118,12 +118,37 @@ module cse_apb (
     .q   (done_req_sync)
   );
 
-  // address decode
-  wire [9:0] word = paddr[11:2];
+  // Input register
+  // Every APB input passes a register before any logic, so that the port
+  // budget, half of the capturing clock's period, holds in capture mode,
+  // where this domain runs on the core clock. A plain transfer therefore
+  // has one wait state: its setup phase is seen in the access phase.
+  reg        psel_q;
+  reg        penable_q;
+  reg        pwrite_q;
+  reg [9:0]  word;
+  reg [15:0] pwdata_q;
+
+  always @(posedge pclk) begin
+    psel_q <= psel;
+    penable_q <= penable;
+    pwrite_q <= pwrite;
+    word <= paddr[11:2];
+    pwdata_q <= pwdata[15:0];
+  end
+
   // A transfer starts on psel alone, so one whose setup phase fell in reset
-  // is still answered after wait states.
-  wire setup = psel & ~pready;
-  wire access_end = psel & penable & pready;
+  // is still answered after wait states. The register still shows a
+  // transfer's access phase in the cycle after its answer; that transfer
+  // stays answered until the register shows penable low.
+  reg  answered;
+  wire setup = psel_q & ~pready & ~(answered & penable_q);
+  wire access_end = psel_q & penable_q & pready;
+
+  always @(posedge pclk)
+    answered <= apb_rst_n & (access_end | (answered & penable_q));
+
+  // address decode
 
   wire sel_rto = (word == 10'h004);
   wire sel_rate_ai = (word == 10'h005);
@@ -135,7 +160,7 @@ module cse_apb (
   wire sel_mig_status = (word == 10'h011);
   wire sel_owner = (word[9:8] == 2'b01);
 
-  wire core_access = (sel_mig_cmd & pwrite) | (sel_owner & ~pwrite);
+  wire core_access = (sel_mig_cmd & pwrite_q) | (sel_owner & ~pwrite_q);
 
   // configuration registers, one gated group each
   reg [15:0] rto;
@@ -145,7 +170,7 @@ module cse_apb (
   reg [2:0]  retry_max;
   reg [15:0] window;
 
-  wire       reg_write = access_end & pwrite;
+  wire       reg_write = access_end & pwrite_q;
   wire [5:0] reg_en = {6{~apb_rst_n}} | ({6{reg_write}} & {sel_window, sel_retry_max, sel_rate_max,
                                                              sel_rate_min, sel_rate_ai, sel_rto});
   wire [5:0] reg_clk;
@@ -163,22 +188,22 @@ module cse_apb (
   endgenerate
 
   always @(posedge reg_clk[0])
-    rto <= apb_rst_n ? pwdata[15:0] : RTO_RESET;
+    rto <= apb_rst_n ? pwdata_q[15:0] : RTO_RESET;
 
   always @(posedge reg_clk[1])
-    rate_ai <= apb_rst_n ? pwdata[11:0] : RATE_AI_RESET;
+    rate_ai <= apb_rst_n ? pwdata_q[11:0] : RATE_AI_RESET;
 
   always @(posedge reg_clk[2])
-    rate_min <= apb_rst_n ? pwdata[11:0] : RATE_MIN_RESET;
+    rate_min <= apb_rst_n ? pwdata_q[11:0] : RATE_MIN_RESET;
 
   always @(posedge reg_clk[3])
-    rate_max <= apb_rst_n ? pwdata[11:0] : RATE_MAX_RESET;
+    rate_max <= apb_rst_n ? pwdata_q[11:0] : RATE_MAX_RESET;
 
   always @(posedge reg_clk[4])
-    retry_max <= apb_rst_n ? pwdata[2:0] : RETRY_MAX_RESET;
+    retry_max <= apb_rst_n ? pwdata_q[2:0] : RETRY_MAX_RESET;
 
   always @(posedge reg_clk[5])
-    window <= apb_rst_n ? pwdata[15:0] : WINDOW_RESET;
+    window <= apb_rst_n ? pwdata_q[15:0] : WINDOW_RESET;
 
   // migration status
   reg mig_busy;
@@ -245,7 +270,7 @@ module cse_apb (
           end else if (setup) begin
             pready <= 1'b1;
             pslverr <= 1'b0;
-            prdata <= pwrite ? 32'd0 : read_value;
+            prdata <= pwrite_q ? 32'd0 : read_value;
           end
         end
         T_CMD_START: begin
@@ -278,9 +303,9 @@ module cse_apb (
   );
 
   always @(posedge cmd_hold_clk) begin
-    cmd_hold_read <= ~pwrite;
-    cmd_hold_bucket <= sel_owner ? paddr[9:2] : pwdata[7:0];
-    cmd_hold_tile <= pwdata[10:8];
+    cmd_hold_read <= ~pwrite_q;
+    cmd_hold_bucket <= sel_owner ? word[7:0] : pwdata_q[7:0];
+    cmd_hold_tile <= pwdata_q[10:8];
   end
 
   // MIG_STATUS and done handshake
@@ -300,11 +325,11 @@ module cse_apb (
         mig_busy <= 1'b0;
       if (done_seen)
         mig_done_flag <= 1'b1;
-      else if (access_end & pwrite & sel_mig_status & pwdata[1])
+      else if (access_end & pwrite_q & sel_mig_status & pwdata_q[1])
         mig_done_flag <= 1'b0;
       if (cmd_refused_now)
         mig_refused_flag <= 1'b1;
-      else if (access_end & pwrite & sel_mig_status & pwdata[2])
+      else if (access_end & pwrite_q & sel_mig_status & pwdata_q[2])
         mig_refused_flag <= 1'b0;
     end
   end
@@ -313,7 +338,7 @@ module cse_apb (
   reg        cfg_dirty;
   reg [70:0] cfg_hold;
 
-  wire cfg_write = access_end & pwrite & (sel_rto | sel_rate_ai | sel_rate_min |
+  wire cfg_write = access_end & pwrite_q & (sel_rto | sel_rate_ai | sel_rate_min |
                                           sel_rate_max | sel_retry_max | sel_window);
 
   wire cfg_send = ~cfg_req & ~cfg_ack_sync & cfg_dirty;
