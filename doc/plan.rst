@@ -50,6 +50,10 @@ RTL freeze: the RTL of both levels is frozen as it stands at commit
 the coverage and mutant bars in the continuous-integration function runs.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit and in the run record that follows it.
+One change has been made since: the APB slave registers every input before
+any logic (commit ``a6e20f3``), for run O's capture-mode setup miss of
+-565.0 ps from the APB address port into the read data register (record
+Engine top, sixth pass).
 
 
 Connection mapping

@@ -35,3 +35,13 @@ for {set k 1} {$k <= $count} {incr k} {
 }
 $apb_mux_test_pin connect $net
 puts [format "clock tree: configuration clock mux driven from the phase 0 gate by %d buffers over %.1f um" $count $length]
+
+# Test clock trunk delay
+# The trunk alone clocked the configuration registers early in the test modes: on run O's routed top they came
+# 240 ps before the core registers' mean at SS, which cost the APB ports that much of their capture-mode budget
+# and failed hold by up to 193 ps in capture and 174 ps in shift on every path from the configuration domain into
+# the core's. Delay buffers at the mux's test input bring them to the mean (trunk.tcl), here on the tree
+# builder's estimate, and again in the routed ECO on extracted wires (eco_before.tcl).
+source flow/cse/trunk.tcl
+set_propagated_clock [all_clocks]
+balance_trunk [lindex $repair_corners 0] 1

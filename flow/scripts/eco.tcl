@@ -70,6 +70,11 @@ if {[design_is_routed]} {
 }
 est::set_parasitics_src placement
 
+# A level may change its clock tree on the routed wires first (flow/LEVEL/eco_before.tcl), in the flow's own mode.
+if {$eco_setup && [file exists flow/$level/eco_before.tcl]} {
+    source flow/$level/eco_before.tcl
+}
+
 # Slew and load first, on the extracted wires: the routed top broke the slew limit at 658 pins (run I), which no
 # step after the tree had repaired.
 if {$eco_setup} {

@@ -73,11 +73,12 @@ scan phase port, shift hold -343.6 ps; record).
 steps by make and its top by `make cse-final` (stopped in the ECO), and
 run O's steps and checks were run one by one.
 
-The RTL of both levels is frozen as it stands at commit `c093e68`
+The RTL of both levels was frozen at commit `c093e68`
 (*Connection state engine plan*, after the table of levels): a later RTL change needs
-a reason from a report, a review or a failing test. None of this pass's
-reports called for one: run O's worst func setup miss is -107.1 ps before
-any routed ECO.
+a reason from a report, a review or a failing test. One has been made: the
+APB slave registers every input before any logic (commit `a6e20f3`), since
+run O's capture-mode sign-off put the APB address into the read data
+register at -565.0 ps; a plain APB transfer now has one wait state.
 
 ## Targets and results
 
