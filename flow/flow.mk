@@ -134,6 +134,7 @@ $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(BUILD)/$(1)/1_synth.v: flow-always $($(1)_RTL) $($(1)_DEPENDS)
 	$$(call flow_stage,$(1),synth,$$@)
 $(call flow_stage_rule,$(1),floorplan:2_floorplan,1_synth.v)
+$(BUILD)/$(1)/2_floorplan.odb: $($(1)_STAGE_DEPENDS)
 $(call flow_stage_rule,$(1),pdn:3_pdn,2_floorplan.odb)
 $(call flow_stage_rule,$(1),place:4_place,3_pdn.odb)
 $(call flow_stage_rule,$(1),detail:4_detail,4_place.odb)

@@ -18,6 +18,8 @@ cse_PICTURE_SIZE = 1600 330
 # The tile's hand-off views: its abstract and GDS for the layout, its Liberty for timing. They are hashed into
 # every stage after synthesis, so a new tile run redoes the top from its floorplan.
 cse_TILE_VIEWS = $(BUILD)/cse_tile/views
+# Their targets come first, so that a rebuild of the top also brings the tile up to date.
+cse_STAGE_DEPENDS = cse_tile-views
 cse_STAGE_INPUTS = $(cse_TILE_VIEWS)/cse_tile.lef $(foreach corner,SS TT FF,$(cse_TILE_VIEWS)/cse_tile_$(corner).lib)
 cse_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(cse_TILE_VIEWS)/cse_tile.lef
 cse_GDS = $(BUILD)/cse_tile/6_final.gds
