@@ -206,6 +206,24 @@ if {$scan_en_value && [llength $scan_selects]} {
 }
 puts "flat timing $mode $corner: scan_en $scan_en_value on [llength $scan_selects] select pins"
 
+# Checks that the constant scan enable removes
+# Sign-off holds scan_en at its port in every mode; here it is held on the select pins only, so the checks that
+# its constant removes from the design are taken off by hand. In func and capture each phase gate's enable is
+# ~scan_en | (scan_phase == k) (cse_clkctl), 1 with scan_en at 0, so the gates' enable checks are disabled; on
+# run O they read -718 ps from the scan_phase ports, whose budget counts from the registers' mean arrival. In
+# shift scan_en is 1 throughout: its port is free here only so that the clock gates whose test enable it drives
+# pass a clock, and every path from it is false (on run O: hold -343.6 ps into a data clock gate's test enable).
+if {!$scan_en_value} {
+    set phase_gates [get_cells -quiet u_clkctl.u_gate_ph*.u_icg]
+    if {[llength $phase_gates] != 4} {
+        fail "[llength $phase_gates] phase gates found, expected 4"
+    } else {
+        set_disable_timing -from CLK -to ENA $phase_gates
+    }
+} else {
+    set_false_path -from [get_ports scan_en]
+}
+
 # Setup and hold
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
