@@ -16,7 +16,8 @@ flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF=$
 
 # The top's inputs, first found: the sign-off run's layout and parasitics, the flow's final netlist and views,
 # else a dry run on the newest placed database with estimated parasitics. The tile's are its hand-off views.
-# All are copied first, with the constraints, since they may be rewritten during the hour that the six runs take.
+# All are copied first, with the constraints, since they may be rewritten while the runs go on. The six runs go side
+# by side, each at FLAT_THREADS.
 .PHONY: flat-timing flat-timing-negative
 flat-timing:
 	@mkdir -p $(FLAT_BUILD)
@@ -52,12 +53,18 @@ flat-timing:
 	cp $$top_netlist $(FLAT_BUILD)/inputs/cse.v; \
 	cp $(FLAT_TILE_NETLIST) $(FLAT_BUILD)/inputs/cse_tile.v; \
 	cp constraints/cse.sdc $(FLAT_BUILD)/inputs/cse.sdc; \
-	failed=0; \
+	failed=0; pids=""; \
 	for corner in $(FLAT_CORNERS); do \
 	    for mode in $(FLAT_MODES); do \
 	        echo "flat-timing: $$mode $$corner, log in $(FLAT_BUILD)/$${mode}_$$corner.log"; \
-	        $(call flat_run,$$mode,$$corner,$(FLAT_BUILD)/inputs/cse.v,$(FLAT_BUILD)/inputs/cse_$$corner.spef,$(FLAT_BUILD)/inputs/cse_tile.v,$(FLAT_BUILD)/inputs/cse_tile_$$corner.spef,$$dry,$(FLAT_BUILD)/$${mode}_$$corner) \
-	            > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || failed=1; \
+	        rm -rf $(FLAT_BUILD)/$${mode}_$$corner; \
+	        ( $(call flat_run,$$mode,$$corner,$(FLAT_BUILD)/inputs/cse.v,$(FLAT_BUILD)/inputs/cse_$$corner.spef,$(FLAT_BUILD)/inputs/cse_tile.v,$(FLAT_BUILD)/inputs/cse_tile_$$corner.spef,$$dry,$(FLAT_BUILD)/$${mode}_$$corner) \
+	            > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 ) & pids="$$pids $$!"; \
+	    done; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in $(FLAT_CORNERS); do \
+	    for mode in $(FLAT_MODES); do \
 	        grep -E "^(FAIL|Error|flat timing)" $(FLAT_BUILD)/$${mode}_$$corner.log; \
 	        cat $(FLAT_BUILD)/$${mode}_$$corner/summary.txt >> $(FLAT_BUILD)/summary.txt 2>/dev/null \
 	            || echo "mode $$mode corner $$corner: no result" >> $(FLAT_BUILD)/summary.txt; \
