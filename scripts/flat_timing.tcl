@@ -212,7 +212,9 @@ puts "flat timing $mode $corner: scan_en $scan_en_value on [llength $scan_select
 # ~scan_en | (scan_phase == k) (cse_clkctl), 1 with scan_en at 0, so the gates' enable checks are disabled; on
 # run O they read -718 ps from the scan_phase ports, whose budget counts from the registers' mean arrival. In
 # shift scan_en is 1 throughout: its port is free here only so that the clock gates whose test enable it drives
-# pass a clock, and every path from it is false (on run O: hold -343.6 ps into a data clock gate's test enable).
+# pass a clock. Their test enable checks are disabled, as the constant would leave them, and every path from the
+# port is false (on run O: hold -343.6 ps into a data clock gate's test enable). The clock gates' test enables
+# then read as unconstrained endpoints; in shift they are counted apart and named, not as unconstrained.
 if {!$scan_en_value} {
     set phase_gates [get_cells -quiet u_clkctl.u_gate_ph*.u_icg]
     if {[llength $phase_gates] != 4} {
@@ -221,6 +223,12 @@ if {!$scan_en_value} {
         set_disable_timing -from CLK -to ENA $phase_gates
     }
 } else {
+    set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+    if {![llength $clock_gates]} {
+        fail "no clock gate found"
+    } else {
+        set_disable_timing -from CLK -to SE $clock_gates
+    }
     set_false_path -from [get_ports scan_en]
 }
 
@@ -256,6 +264,13 @@ check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks
 set unclocked 0
 set unconstrained 0
 set section ""
+set held_enables 0
+set held_gates {}
+if {$scan_en_value} {
+    foreach cell $clock_gates {
+        lappend held_gates [get_full_name $cell]
+    }
+}
 set channel [open $report_dir/check_setup.rpt]
 while {[gets $channel line] >= 0} {
     if {[regexp -nocase {unclocked} $line]} {
@@ -268,12 +283,21 @@ while {[gets $channel line] >= 0} {
     } elseif {[regexp {^\s+\S} $line]} {
         switch $section {
             unclocked { incr unclocked }
-            unconstrained { incr unconstrained }
+            unconstrained {
+                if {$scan_en_value && [regexp {^\s+(\S+)/SE$} $line -> gate] && $gate in $held_gates} {
+                    incr held_enables
+                } else {
+                    incr unconstrained
+                }
+            }
         }
     }
 }
 close $channel
 puts "flat timing $mode $corner: $unclocked register clock pins without a clock, $unconstrained unconstrained endpoints"
+if {$scan_en_value} {
+    puts "flat timing $mode $corner: $held_enables clock gate test enables held by scan_en, not counted as unconstrained"
+}
 if {$unclocked} {
     fail "$unclocked register clock pins without a clock, see $report_dir/check_setup.rpt"
 }
