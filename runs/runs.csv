@@ -95,3 +95,13 @@ cse_sixth_pass,cse,sign-off func,-107.1,-23060,-92.6,,,,09965f9,"run O full sign
 cse_sixth_pass,cse,sign-off shift,-22.5,-338,-154.1,,,,09965f9,"run O; hold -174.0 at SS; 673 hold endpoints at FF, configuration hold registers into the pair registers' scan inputs"
 cse_sixth_pass,cse,sign-off capture,-565.0,-36640,-192.6,,,,09965f9,"run O; APB address port into the read data register, 728 endpoints; hold at SS"
 cse_sixth_pass,cse,flat timing func,-718.0,-25502,-12.5,,,,09965f9,"run O, make flat-timing; scan phase port into the phase gates' enables, then -107.1 as in sign-off; at FF setup -176.2, hold -92.6; shift -137.7 / -343.6; capture -716.6 / -192.6 at SS; fails"
+cse_seventh_pass,cse,detailed placement flow mode,-6.9,-20,19.1,,,,737c560,"run P, make from the floorplan; 583 port buffers; ideal clocks; shift +127.6 / +38.8"
+cse_seventh_pass,cse,clock tree flow mode report,-187.7,-43468,-73.7,,,,737c560,"run P; trunk 5 delay buffers; hold -196.6 at FF; insertion 510.1 to 990.7 ps at SS (mean 754.8); repair session after: -104.8 / -45.6"
+cse_seventh_pass,cse,global route,-120.8,-40306,-46.0,0,,,737c560,"run P; 5 extra rounds; 979,326 um; hold -96.1 at FF; estimate"
+cse_seventh_pass,cse,detailed route before ECO,-111.5,-29591,-94.9,,0,,737c560,"run P; 47 min 41 s; 887,744 um; hold -138.6 at FF; extracted"
+cse_seventh_pass,cse,routed ECO flow mode,-189.4,-120820,-8.8,,0,,737c560,"run P; trunk 2 more buffers; 4,976 new or resized cells; 895,527 um; worst setup from the scan enable port (flow mode only); hold -54.6 at FF"
+cse_seventh_pass,cse,sign-off func,-130.6,-20810,-54.6,,,,737c560,"run P full sign-off of signoff/cse.toml, SIGNOFF OPEN, 25 passed; 485 setup endpoints at SS; hold -4.7 at SS, 986 endpoints at FF; port register skew 57.7 ps; clock slew 219.8 ps at TT; insertion 504.2 to 901.9 ps at SS; estimates (tile views, typical-only bank)"
+cse_seventh_pass,cse,sign-off shift,6.5,0,-54.6,,,,737c560,"run P; hold -29.4 at SS (APB address into its input register), 330 endpoints at FF"
+cse_seventh_pass,cse,sign-off capture,-130.6,-20810,-55.7,,66,,737c560,"run P; func paths, no APB path; hold -41.9 at SS, 1,088 endpoints at FF; drc 66 M4.S.2 inside the banks' streamed LEF bodies"
+cse_seventh_pass,cse,flat timing func,-130.6,-20814,-54.6,,,,f2cff70,"run P, make flat-timing; hold -8.1 at SS; capture -130.6 / -42.1 at SS, -55.7 at FF; fails"
+cse_seventh_pass,cse,flat timing shift,6.5,0,-54.6,,,,798adf0,"run P; hold -8.1 at SS (sign-off -29.4); 385 clock gate test enables held by scan_en, counted apart; fails on hold"

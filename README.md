@@ -14,64 +14,57 @@ banks.
 
 ![routed update tile, 60.97 x 84.24 um](runs/cse_tile_route.png)
 
-![engine top, run O after fill (RTL of commit c093e68), 681.8 x 136.4 um: signal wires M2 to M7 over the cell outlines](runs/cse_route.png)
+![engine top, run P after fill (RTL of commit a6e20f3), 681.8 x 136.4 um: signal wires M2 to M7 over the cell outlines](runs/cse_route.png)
 
 ## Status
 
 The update tile is signed off: the full run of the sign-off command on
-`signoff/cse_tile.toml` gives **SIGNOFF PASS** in all three modes. It was
-last rebuilt from RTL to views by make on a new machine with the committed
-flow (sources of commit `5615d9b`, six threads) and signed off with the
-record renewed: setup +91.7 ps at SS, hold +5.3 ps at FF. The first full
-run on that build failed only the record item, against the +119.1 ps of
-the fifth pass's build from the same sources (record *Engine top, sixth
-pass*).
+`signoff/cse_tile.toml` gives **SIGNOFF PASS** in all three modes (28
+items passed, rerun at commit `ef3dbed` on the tile built from the sources
+of commit `5615d9b`, six threads): setup +91.7 ps at SS, hold +5.3 ps at FF.
 
-The engine as a whole is **not signed off**. Its RTL took run I's
-sign-off paths in commit `c093e68`, and run K2 (record *Engine top, fifth
-pass*) left the top's clock tree as the cause of what stayed open: phase
-trees built over both bands at once, and long clock and data wires from
-the global route. This pass (record *Engine top, sixth pass*) split each
-phase tree by band (commit `5615d9b`), rebuilt both levels by make from an
-empty build folder on a new machine (run M: the tile, then the top to its
-detailed route, whose placement and tree gave run K's and run L's figures to the
-tenth of a picosecond), and found the global route's cause: it held back
-a quarter of every layer's tracks on top of the straps and obstructions
-that it sees, and its 26 extra rounds laid the north band's long nets and
-clock wires round its full horizontal layers (setup -786.9 ps, hold
--264.5 ps on run M's global route). With a tenth held back the same tree
-routes with 16% less wire at setup -93.0 ps (trial T3), and the flow now
-gives the top's global route and ECO that tenth (commit `29b61fd`).
+The engine as a whole is **not signed off**. Run P (record *Engine top,
+seventh pass*) rebuilt the top by make from its floorplan at commit
+`737c560`, with a port buffer at every switching port, the APB slave's new
+input register, the test clock trunk delayed to the core registers' mean
+arrival, the global route's tenth held back and the routed ECO. Its full
+sign-off run of `signoff/cse.toml` gives **SIGNOFF OPEN**: 25 items pass
+(lock, size, placement, design, structure, bench, grid, equiv, coverage,
+crossings, macros, gatesim, rtl, power, mutants, parasitics, corners, lvs,
+ir, routing, exceptions, constrained, sdc, levels, goals), and every open
+item stands in `signoff/pending` with its figure:
 
-Run O is run M's tree routed with that tenth, detailed routing without
-violation and fill, without the routed ECO, run by hand with the flow's
-scripts of commit `09965f9`. Its full sign-off run of `signoff/cse.toml`
-passes lock, size, placement, structure, design, grid, equivalence, bench,
-crossings, macros, coverage, parasitics, corners, power, lvs, gatesim,
-routing, the RTL check, ir, exceptions, constrained and sdc. Open, with
-their figures in `signoff/pending`: slack (func setup -107.1 ps at SS over
-673 endpoints, 23.1 ns in all, against run K2's -562.1 ps over 1,233; func
-hold -92.6 ps at FF over 2,133 endpoints; shift hold -174.0 ps at SS;
-capture setup -565.0 ps from the configuration port), clocks (port
-register skew 97.5 ps at SS, 3 of 1,599 over, against 287.9 ps; clock slew
-220.1 ps at TT), electrical (277 slew pins at SS on the scan enable
-leaves, 208 ports without a buffer), drc (66 M4 spacing markers on the
-west edges of five banks, as many as run K2 had) and the record; the verdict was
-SIGNOFF OPEN, every failed item on a pending row. The routed
-clock tree spreads from 479.2 to 838.3 ps at SS (run K2: 321 to 1,022 ps).
-No routed ECO has run on run O; the flow's ECO with the tenth is the next
-step, from a make rebuild of the top with the committed flow.
+- slack: func setup -130.6 ps at SS over 485 endpoints (20.8 ns in all;
+  run O: -107.1 ps over 673, 23.1 ns); func hold -54.6 ps at FF over 986
+  endpoints (run O: -92.6 ps over 2,133); shift setup met, shift hold
+  -29.4 ps at SS and -54.6 ps at FF (run O: -174.0 and -154.1 ps); capture
+  setup -130.6 ps on the func paths, with no APB path left (run O:
+  -565.0 ps from the APB address), capture hold -41.9 ps at SS and
+  -55.7 ps at FF (run O: -192.6 ps at SS). The routed ECO repairs hold in
+  the flow's mode only, which does not time the configuration domain on
+  the core clock as shift and capture do.
+- clocks: port register skew 57.7 ps at SS (34 of 1,599 over; run O
+  97.5 ps), 57.9 ps in capture (run O 166.4 ps); clock slew 219.8 ps at
+  TT against 60 ps, on 243 clock pins.
+- electrical: 70 pins over the slew limit at SS (run O 277), worst on
+  the scan enable tree's leaves; every port now meets a buffer.
+- drc: 66 M4 spacing markers, each inside a bank's streamed LEF body,
+  between its pin shape and its obstruction; the bank has no GDS in the
+  kit.
+- record: no row for the top until it passes a whole run.
 
-Of the project's own checks on run O, the chain lengths (1,307 to 1,339
-flops, 2.4%), the shift edges (largest 25.2%), the SLVT share (5.0%) and
-the four-state run of the final netlists pass, as do the scan shift
-simulation of all 32 chains (42,452 flops, reset released and held low)
-and the drop at 1.25 times the heavier load (1.14%, estimate); flat timing
-fails (func setup -718.0 ps at SS on the phase gates' enables from the
-scan phase port, shift hold -343.6 ps; record).
-`make signoff` as one call has still not been run: run M ran its tile
-steps by make and its top by `make cse-final` (stopped in the ECO), and
-run O's steps and checks were run one by one.
+Of the project's own checks on run P, the chain lengths (1,311 to 1,339
+flops), the shift edges (largest 25.2%), the SLVT share (4.9%), the
+four-state run of the final netlists and the scan shift simulation of all
+32 chains (42,482 flops, reset released and held low) pass, as does the
+drop at 1.25 times the heavier load (1.15% for top and tile together,
+estimate). Flat timing fails on the same misses as sign-off (func setup
+-130.6 ps, TNS -20.8 ns at SS, as sign-off; hold -54.6 ps at FF): it now
+takes off the checks that the constant scan enable removes, as sign-off
+does. It reads shift hold at SS 21 ps better than sign-off, on an APB port
+path, for a reason not yet found.
+`make signoff` as one call has still not been run: run P's make built the
+top, and the sign-off runs and checks were started one by one.
 
 The RTL of both levels was frozen at commit `c093e68`
 (*Connection state engine plan*, after the table of levels): a later RTL change needs
@@ -84,35 +77,34 @@ register at -565.0 ps; a plain APB transfer now has one wait state.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, func and capture | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | tile: setup +91.7 ps at SS, hold +5.3 ps at FF (sources of `5615d9b`, signed off) | tile sign-off, sixth pass |
-| | | top, run O routed, no ECO: setup -107.1 ps at SS (673 endpoints), hold -13.6 ps at SS and -92.6 ps at FF (2,133 endpoints) in func; capture setup -565.0 ps at SS from the configuration port (RTL of `c093e68`, estimate) | top sign-off, sixth pass |
-| shift | four 200 MHz phases, 150 ps uncertainty | tile: setup +2,662.6 ps, hold +5.3 ps at FF | tile sign-off, sixth pass |
-| | | top, run O: setup -22.5 ps at SS (43 endpoints), hold -174.0 ps at SS and -154.1 ps at FF (673 endpoints) (estimate) | top sign-off, sixth pass |
+| clock, func and capture | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | tile: setup +91.7 ps at SS, hold +5.3 ps at FF (sources of `5615d9b`, signed off at `ef3dbed`) | tile sign-off, seventh pass |
+| | | top, run P routed with the ECO: setup -130.6 ps at SS (485 endpoints), hold -4.7 ps at SS and -54.6 ps at FF (986 endpoints) in func; capture setup -130.6 ps on the same paths, hold -41.9 ps at SS and -55.7 ps at FF (RTL of `a6e20f3`, estimate) | top sign-off, seventh pass |
+| shift | four 200 MHz phases, 150 ps uncertainty | tile: setup +2,662.6 ps, hold +5.3 ps at FF | tile sign-off, seventh pass |
+| | | top, run P: setup +6.5 ps at SS, hold -29.4 ps at SS and -54.6 ps at FF (330 endpoints) (estimate) | top sign-off, seventh pass |
 | tile throughput | one event every two cycles (495 per kcycle) | 500 per kcycle | tile bench, `+test=workload` |
 | engine throughput | two events per cycle (1,980 per kcycle) | 2,000 per kcycle | engine bench, `+test=workload` |
 | credit loop to tiles 0 and 7 | 8 cycles or fewer | tiles 0 and 7 each take 500 and 499 events per kcycle (a longer loop would throttle them) | engine bench, `+test=credit_end` |
 | outline | about 5:1, tiles in one row | 681.8 x 136.4 um, 5.00:1 | top second pass |
 | tile utilization | 58% | 58.7% routed | tile sign-off |
 | channels between tiles | at most 12 um | 4.53 um | top second pass |
-| layers | tile M1 to M6, top to M7, M8 and M9 power | tile routes M2 to M6; top, run O, routes M2 to M7 (281 um on M7; routing check passes) | tile sign-off, top sixth pass |
-| SLVT share | at most 25% of cells | tile 4.1%; engine 5.0% (10,492 of 209,191 cells, run O) | `make check-vt-share-tile`, `make check-vt-share-top` |
-| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.29% (sign-off, limit 0.5%); top and tile together 1.14% (VSS in shift; top's worst 1.61%, VSS in func; run O, estimate: the bank's power is an assumed 5 mW) | tile sign-off, `make ir-heavy` |
-| scan: flops per shift edge | at most 30% | 25.2% (10,709 of 42,452 on phase 2, run O) | `make check-shift-edges`, top sixth pass |
-| scan: chain lengths | within 5% | 1,307 to 1,339 flops, 2.4% (run O) | `make check-shift-edges`, top sixth pass |
-| scan: shift hold | met at SS and FF across phases | tile met; top missed, -174.0 ps at SS and -154.1 ps at FF (run O, estimate); all 32 chains shift in simulation of the final netlists of run O | tile sign-off, top sixth pass, `make scan-shift-top` |
-| cells | about 24,000 per tile, 16,000 top | tile 14,016 synthesized, 19,802 routed; top 38,085 synthesized at `c093e68`, 50,775 placed (sign-off's bar is 1.5 times the 32,000 of its limits); engine 209,191 cells without fill, decap and taps (run O) | tile sign-off, top sixth pass |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | tile 100%, 100%, 27/30, 16/20; top 100%, 99.5%, 26/30, 17/20 (one survivor shown unreachable, record *Engine top, fifth pass*; the same in run O's sign-off) | CI function runs, top sixth pass |
+| layers | tile M1 to M6, top to M7, M8 and M9 power | tile routes M2 to M6; top, run P, routes M2 to M7 (69 um on M7; routing check passes) | tile sign-off, top seventh pass |
+| SLVT share | at most 25% of cells | tile 4.1%; engine 4.9% (10,455 of 213,927 cells, run P) | `make check-vt-share-tile`, `make check-vt-share-top` |
+| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.29% (sign-off, limit 0.5%); top and tile together 1.15% (VSS in shift; top's worst 1.74%, VSS in func; run P, estimate: the bank's power is an assumed 5 mW) | tile sign-off, `make ir-heavy` |
+| scan: flops per shift edge | at most 30% | 25.2% (10,709 of 42,482 on phase 2, run P) | `make check-shift-edges`, top seventh pass |
+| scan: chain lengths | within 5% | 1,311 to 1,339 flops, 2.1% (run P) | `make check-shift-edges`, top seventh pass |
+| scan: shift hold | met at SS and FF across phases | tile met; top missed, -29.4 ps at SS and -54.6 ps at FF (run P, estimate); all 32 chains shift in simulation of the final netlists of run P | tile sign-off, top seventh pass, `make scan-shift-top` |
+| cells | about 24,000 per tile, 16,000 top | tile 14,016 synthesized, 19,802 routed; top 37,751 synthesized at `a6e20f3`, 55,511 placed (sign-off's bar is 1.5 times the 32,000 of its limits); engine 213,927 cells without fill, decap and taps (run P) | tile sign-off, top seventh pass |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | tile 100%, 100%, 27/30, 16/20; top 100%, 99.5%, 27/30, 17/20 (run P's sign-off, RTL of `a6e20f3`) | CI function runs, top seventh pass |
 
 Figures marked as estimates rest on the tile's abstract and Liberty or on
-the bank's typical-only model. The top's figures of run O come from the
+the bank's typical-only model. The top's figures of run P come from the
 sign-off run on its routed database and from the project's checks on it
-(RTL of commit `c093e68`, stitching of `6d64432`; run M's stages of commit
-`5615d9b` to the clock tree, trial T3's global route, and the detailed
-route and final stage of commit `09965f9`, as the record *Engine top,
-sixth pass* names them); the tile's from its sign-off at commit `5615d9b`.
-README and records as of the commit that carries them. The run records in `runs/`
-give the reports behind each figure, and `runs/runs.csv` has one row per
-stage of each run.
+(RTL of commit `a6e20f3`, flow of commit `737c560`, built by make from the
+top's floorplan; record *Engine top, seventh pass*); the tile's from its
+build of the sources of commit `5615d9b` and its sign-off at commit
+`ef3dbed`. README and records as of the commit that carries them. The run
+records in `runs/` give the reports behind each figure, and
+`runs/runs.csv` has one row per stage of each run.
 
 ## Building and testing
 
@@ -136,7 +128,7 @@ package).
 | `make model` | both Murphi models and their fault runs, about 5 minutes, outside CI |
 | `make cse_tile-views` | the tile from RTL to GDS and its hand-off views, about 25 minutes |
 | `make signoff-tile` | the full sign-off of the tile |
-| `make signoff` | every level to GDS, the sign-off command on each and the project's own checks; hours, outside CI. It has not been run as one call from a clean checkout: runs I, K2 and O ran its steps one by one (records *Engine top, fourth pass* to *sixth pass*) |
+| `make signoff` | every level to GDS, the sign-off command on each and the project's own checks; hours, outside CI. It has not been run as one call from a clean checkout: runs I, K2, O and P ran its steps one by one (records *Engine top, fourth pass* to *seventh pass*) |
 | `make cse-cts` | the top through its clock tree |
 | `make checks` | four-state runs and the scan shift simulation of the routed tile |
 | `make cse-scan-view`, `make scan-shift-top`, `make check-shift-edges`, `make check-vt-share-top` | the engine's chain description from the routed top, its shift simulation and its chain, edge and Vt checks |
