@@ -7,6 +7,9 @@ THREADS ?= 6
 # the tile at 6 threads, the top at 12 (run records from the fourth pass on).
 cse_tile_THREADS ?= 6
 cse_THREADS ?= 12
+# The top gets the mode ECO after routing (flow/scripts/eco_modes.tcl): its hold, setup and slew in every sign-off
+# mode and corner, which the flow's own repair in the flow's mode does not see.
+cse_MODE_ECO ?= 1
 export TMPDIR := /tmp
 
 .PHONY: all ci signoff

@@ -31,9 +31,11 @@ flow_inputs_cts = $(FLOW_SCRIPTS_COMMON) $($(1)_STAGE_INPUTS) flow/scripts/cts.t
 flow_inputs_groute = $(FLOW_SCRIPTS_COMMON) $($(1)_STAGE_INPUTS) flow/scripts/groute.tcl flow/scripts/report.tcl \
 	$(wildcard flow/$(1)/*.tcl) $($(1)_SDC) $(BUILD)/$(1)/4_cts.odb
 flow_inputs_route = $(FLOW_SCRIPTS_COMMON) $($(1)_STAGE_INPUTS) flow/scripts/route.tcl $(wildcard flow/$(1)/*.tcl) $(BUILD)/$(1)/5_groute.odb \
-	$(flow_inputs_eco)
+	$(flow_inputs_route_eco)
+flow_inputs_eco = $(FLOW_SCRIPTS_COMMON) $($(1)_STAGE_INPUTS) flow/scripts/eco_time.tcl flow/scripts/mode_timing.tcl \
+	flow/scripts/eco_modes.tcl $(wildcard flow/$(1)/*.tcl) $($(1)_SDC) $(BUILD)/$(1)/5_route.odb
 flow_inputs_final = $(FLOW_SCRIPTS_COMMON) $($(1)_STAGE_INPUTS) flow/scripts/final.tcl flow/scripts/stream.py flow/scripts/picture.py \
-	flow/scripts/report.tcl $(wildcard flow/$(1)/*.tcl) $($(1)_SDC) $(BUILD)/$(1)/5_route.odb
+	flow/scripts/report.tcl $(wildcard flow/$(1)/*.tcl) $($(1)_SDC) $(BUILD)/$(1)/$(call flow_routed,$(1)).odb
 flow_inputs_views = $(FLOW_SCRIPTS_COMMON) $($(1)_STAGE_INPUTS) flow/scripts/views.tcl flow/scripts/scan_view.tcl flow/scripts/scan_trace.tcl \
 	$(wildcard flow/$(1)/*.tcl) $($(1)_SDC) $(BUILD)/$(1)/6_final.odb
 
@@ -54,15 +56,26 @@ flow_command_hold_modes = for mode in $$FLOW_HOLD_MODES; do \
 	FLOW_REPAIR_STAGE=4_cts FLOW_REPAIR_MODE=$$mode $(OPENROAD) -no_init -no_splash -exit flow/scripts/repair_mode.tcl \
 	|| exit 1; done
 flow_command_groute = $(OPENROAD) -no_init -no_splash -exit flow/scripts/groute.tcl
-flow_command_route = $(OPENROAD) -no_init -no_splash -exit flow/scripts/route.tcl && $(flow_command_eco)
+flow_command_route = $(OPENROAD) -no_init -no_splash -exit flow/scripts/route.tcl && $(flow_command_route_eco)
 
 # Timing ECO on the routed database, for a level that asks for one (LEVEL_ROUTE_ECO = 1): the flow's own mode
 # first, then a hold ECO in each mode of LEVEL_ECO_MODES, each a session and a route of its own. The script and
 # the settings are hashed only into that level's routing stage.
-flow_inputs_eco = $(if $($(1)_ROUTE_ECO),flow/scripts/eco.tcl flow/$(1)/config.mk)
-flow_command_eco = if [ -n "$$FLOW_ROUTE_ECO" ]; then \
+flow_inputs_route_eco = $(if $($(1)_ROUTE_ECO),flow/scripts/eco.tcl flow/$(1)/config.mk)
+flow_command_route_eco = if [ -n "$$FLOW_ROUTE_ECO" ]; then \
 	for mode in "" $$FLOW_ECO_MODES; do \
 	FLOW_ECO_MODE=$$mode $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco.tcl || exit 1; done; fi
+# Mode ECO on the routed database, for a level that asks for one (LEVEL_MODE_ECO = 1), as a stage of its own
+# between route and final: one timing table for each sign-off mode and corner, each in a session of its own
+# (eco_time.tcl, one thread each, side by side), then the edits and a new route (eco_modes.tcl). The level's
+# final stage then starts from 5_eco, else from 5_route.
+flow_routed = $(if $($(1)_MODE_ECO),5_eco,5_route)
+flow_command_eco = mkdir -p $$FLOW_BUILD/eco && rm -f $$FLOW_BUILD/eco/*.tsv && \
+	for mode in $$FLOW_MODES; do for corner in $$FLOW_VIEW_CORNERS; do echo $$mode $$corner; done; done | \
+	xargs -P 9 -L 1 sh -c 'THREADS=1 FLOW_ECO_MODE=$$0 FLOW_ECO_CORNER=$$1 FLOW_ECO_TABLE=$$FLOW_BUILD/eco/$${0}_$$1.tsv \
+	$(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_time.tcl > $$FLOW_BUILD/logs/eco_time_$${0}_$$1.log 2>&1 \
+	|| { echo "eco_time $$0 $$1 failed"; tail -5 $$FLOW_BUILD/logs/eco_time_$${0}_$$1.log; exit 255; }' && \
+	FLOW_ECO_TABLES=$$FLOW_BUILD/eco $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_modes.tcl
 flow_command_final = $(OPENROAD) -no_init -no_splash -exit flow/scripts/final.tcl \
 	&& $(call flow_command_report,6_final) && $(call flow_command_clock_report,6_final) \
 	&& $(call flow_command_stream,6_final) && $(call flow_command_route_picture,6_final)
@@ -100,7 +113,7 @@ define flow_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@export THREADS=$(call flow_threads,$(1)) FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_RTL="$($(1)_RTL)" FLOW_SDC="$($(1)_SDC)" \
 	    FLOW_MODES="$($(1)_MODES)" FLOW_HOLD_MODES="$($(1)_HOLD_MODES)" FLOW_ROUTE_ECO="$($(1)_ROUTE_ECO)" FLOW_ECO_MODES="$($(1)_ECO_MODES)" FLOW_MACRO_LEFS="$($(1)_LEFS)" FLOW_MACRO_GDS="$($(1)_GDS)" FLOW_LEF_ONLY="$($(1)_LEF_ONLY)" \
-	    FLOW_DESIGN=$(or $($(1)_DESIGN),$(1)) FLOW_PICTURE_SIZE="$(or $($(1)_PICTURE_SIZE),300 560)" FLOW_VIEW_CORNERS="$(or $($(1)_CORNERS),SS)"; \
+	    FLOW_ROUTED_STAGE=$(call flow_routed,$(1)) FLOW_DESIGN=$(or $($(1)_DESIGN),$(1)) FLOW_PICTURE_SIZE="$(or $($(1)_PICTURE_SIZE),300 560)" FLOW_VIEW_CORNERS="$(or $($(1)_CORNERS),SS)"; \
 	sum=$$({ echo "$(1) $(2) THREADS=$(call flow_threads,$(1)) $$($(YOSYS) -V) $$($(OPENROAD) -version)"; \
 	    sha256sum $(call flow_inputs_$(2),$(1)); } | sha256sum | cut -d' ' -f1) || exit 1; \
 	if [ -f $(3) ] && [ "$$sum" = "$$(cat $(3).sha256 2>/dev/null)" ]; then \
@@ -141,7 +154,8 @@ $(call flow_stage_rule,$(1),detail:4_detail,4_place.odb)
 $(call flow_stage_rule,$(1),cts:4_cts,4_detail.odb)
 $(call flow_stage_rule,$(1),groute:5_groute,4_cts.odb)
 $(call flow_stage_rule,$(1),route:5_route,5_groute.odb)
-$(call flow_stage_rule,$(1),final:6_final,5_route.odb)
+$(if $($(1)_MODE_ECO),$(call flow_stage_rule,$(1),eco:5_eco,5_route.odb))
+$(call flow_stage_rule,$(1),final:6_final,$(call flow_routed,$(1)).odb)
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef
 $(BUILD)/$(1)/views/$(1).lef: flow-always $(BUILD)/$(1)/6_final.odb
 	@mkdir -p $(BUILD)/$(1)/views

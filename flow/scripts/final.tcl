@@ -1,7 +1,12 @@
 # Fill, supply connections, and the final database, DEF and netlists
 
 source flow/scripts/common.tcl
-load_stage 5_route
+# The routed stage: 5_route, or 5_eco where the level has a mode ECO (FLOW_ROUTED_STAGE, set by the make rules)
+set routed_stage 5_route
+if {[info exists ::env(FLOW_ROUTED_STAGE)] && $::env(FLOW_ROUTED_STAGE) ne ""} {
+    set routed_stage $::env(FLOW_ROUTED_STAGE)
+}
+load_stage $routed_stage
 
 # Filler cells in every gap; tap cells stay where the floorplan put them.
 # A gap between cells of one threshold flavour takes a filler of the same flavour, whose implant layer

@@ -1,0 +1,538 @@
+# Hold, setup and slew ECO of the routed database in every sign-off mode (stage eco, after route)
+#
+# The flow's own repair times the level in the flow's mode, with estimated clocks. Sign-off times the routed
+# level in each mode at each corner, with every clock gate passing its clock, and on run P found hold misses at
+# 1,644 endpoints that no repair had seen, and setup misses behind strings of hold buffers that an earlier repair
+# had put on shared launch segments. This stage reads one timing table for each mode and corner (eco_time.tcl, each
+# written in a session of its own on the extracted routed database) and makes three kinds of edit:
+#   1. Hold buffers on a setup miss are taken out, as many as the hold slack through them allows at every corner
+#      and in every mode, less what is taken out of other strings in their fan-in or fan-out cone.
+#   2. Every endpoint that misses hold in some mode at some corner gets a string of delay buffers, as many as the
+#      worst miss needs at each corner: at its pin where its setup slack in every mode pays for them, else at a
+#      cell input on its worst hold path whose setup slack pays. Where none pays for all, the string is as long as
+#      the best input pays for, and the endpoint is counted as left.
+#   3. The driver of every net over its slew limit is sized up.
+# Then only the new and resized cells are legalised, every signal wire is taken off, and the level is routed
+# again, globally and in detail, as the flow's route stage does. The database is saved as 5_eco.
+#
+#   FLOW_ECO_TABLES     folder of the tables, MODE_CORNER.tsv for each mode of FLOW_MODES and corner of
+#                       FLOW_VIEW_CORNERS
+#   FLOW_ECO_PLAN_ONLY  1: stop once the edits are made and counted, before legalisation; nothing is saved
+
+source flow/scripts/common.tcl
+set tables $::env(FLOW_ECO_TABLES)
+set modes $::env(FLOW_MODES)
+set corners $::env(FLOW_VIEW_CORNERS)
+set setup_corner SS
+if {$setup_corner ni $corners} {
+    error "eco_modes: the setup corner $setup_corner is not among the corners $corners"
+}
+load_stage 5_route [list $setup_corner]
+set block [ord::get_db_block]
+
+# Tables
+# hold_slack(PIN,CORNER) and setup_slack(PIN) are the worst over the modes; buffers likewise.
+set inf 1e30
+proc eco_number {value} {
+    global inf
+    if {$value eq "INF"} { return $inf }
+    if {![string is double -strict $value]} { error "eco_modes: not a number: '$value'" }
+    return $value
+}
+array set hold_slack {}
+array set setup_slack {}
+array set buffer_hold {}
+array set buffer_setup {}
+array set buffer_delay {}
+array set buffer_master {}
+array set slew_over {}
+foreach mode $modes {
+    foreach corner $corners {
+        set file $tables/${mode}_$corner.tsv
+        if {![file readable $file]} { error "eco_modes: no table $file" }
+        set f [open $file]
+        set done 0
+        set lines 0
+        while {[gets $f line] >= 0} {
+            if {[string match "# done*" $line]} { set done 1; continue }
+            if {[string match "#*" $line]} continue
+            set fields [split $line \t]
+            switch [lindex $fields 0] {
+                end {
+                    lassign $fields - pin setup hold
+                    set setup [eco_number $setup]
+                    set hold [eco_number $hold]
+                    if {![info exists setup_slack($pin)] || $setup < $setup_slack($pin)} { set setup_slack($pin) $setup }
+                    if {![info exists hold_slack($pin,$corner)] || $hold < $hold_slack($pin,$corner)} {
+                        set hold_slack($pin,$corner) $hold
+                    }
+                }
+                buffer {
+                    lassign $fields - inst master setup hold delay
+                    set setup [eco_number $setup]
+                    set hold [eco_number $hold]
+                    set delay [eco_number $delay]
+                    set buffer_master($inst) $master
+                    if {![info exists buffer_setup($inst)] || $setup < $buffer_setup($inst)} { set buffer_setup($inst) $setup }
+                    if {![info exists buffer_hold($inst,$corner)] || $hold < $buffer_hold($inst,$corner)} {
+                        set buffer_hold($inst,$corner) $hold
+                    }
+                    # The largest delay in any mode: what taking the buffer out costs hold
+                    if {![info exists buffer_delay($inst,$corner)] || $delay > $buffer_delay($inst,$corner)} {
+                        set buffer_delay($inst,$corner) $delay
+                    }
+                }
+                slew {
+                    lassign $fields - pin slew limit
+                    set slew_over($pin) 1
+                }
+                hpath {
+                    set end [lindex $fields 1]
+                    set slack [eco_number [lindex $fields 2]]
+                    if {![info exists hold_path_slack($end)] || $slack < $hold_path_slack($end)} {
+                        set hold_path_slack($end) $slack
+                        set hold_path($end) [lrange $fields 3 end]
+                    }
+                }
+                pin {
+                    lassign $fields - pin setup
+                    set setup [eco_number $setup]
+                    if {![info exists pin_setup($pin)] || $setup < $pin_setup($pin)} { set pin_setup($pin) $setup }
+                }
+                default { error "eco_modes: unparsed line in $file: $line" }
+            }
+            incr lines
+        }
+        close $f
+        if {!$done} { error "eco_modes: table $file is incomplete" }
+        puts "eco_modes: $file, $lines lines"
+    }
+}
+
+# The hold target is the flow's hold margin and 5 ps more: on run P this session's extraction read hold up to
+# 6.4 ps better than sign-off's (shift at SS), and up to 27 ps worse (capture at SS).
+set hold_target [expr {$hold_margin + 5.0}]
+
+# Delay of one string buffer at each corner, from the hold buffers of the same cell on the routed level: the
+# lower quartile where it buys hold, the upper decile at the setup corner where it costs setup.
+set string_cell BUFx2_ASAP7_75t_R
+proc eco_quantile {values q} {
+    set values [lsort -real $values]
+    if {![llength $values]} { error "eco_modes: no $::string_cell hold buffer to measure" }
+    return [lindex $values [expr {int($q * ([llength $values] - 1))}]]
+}
+foreach corner $corners {
+    set delays {}
+    foreach key [array names buffer_delay *,$corner] {
+        set inst [lindex [split $key ,] 0]
+        if {$buffer_master($inst) eq $string_cell && $buffer_delay($key) < $inf} { lappend delays $buffer_delay($key) }
+    }
+    set hold_step($corner) [eco_quantile $delays 0.25]
+    if {$corner eq $setup_corner} { set setup_step [eco_quantile $delays 0.9] }
+    puts [format "eco_modes: %s at %s: %.1f ps a buffer for hold (lower quartile of %d)" $string_cell $corner \
+        $hold_step($corner) [llength $delays]]
+}
+puts [format "eco_modes: %s at %s: %.1f ps a buffer for setup (upper decile)" $string_cell $setup_corner $setup_step]
+
+# Netlist helpers
+# Timing names bus indices as name[3]; the database keeps them escaped, name\[3\].
+proc eco_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} { error "eco_modes: no instance $name" }
+    return $inst
+}
+proc eco_is_register {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return 1 }
+    return [regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} [$master getName]]
+}
+proc eco_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    return $sinks
+}
+proc eco_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+proc eco_input_net {inst} {
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} { return NULL }
+    return [$iterm getNet]
+}
+# The hold buffer that follows INST in series, where INST drives it alone
+proc eco_next_in_chain {inst} {
+    global buffer_master
+    set net [eco_output_net $inst]
+    if {$net eq "NULL" || [$net getBTerms] ne ""} { return "" }
+    set sinks [eco_sinks $net]
+    if {[llength $sinks] != 1} { return "" }
+    set next [[lindex $sinks 0] getInst]
+    if {![info exists buffer_master([$next getName])]} { return "" }
+    return [$next getName]
+}
+# Instances in the combinational cone of INST, forward or backward, up to registers, blocks and ports
+proc eco_cone {inst direction} {
+    set seen [dict create]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set next {}
+        foreach current $queue {
+            foreach iterm [$current getITerms] {
+                if {$direction eq "forward" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    if {$direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+                    set o [$other getInst]
+                    set name [$o getName]
+                    if {[dict exists $seen $name]} continue
+                    dict set seen $name 1
+                    if {![eco_is_register $o]} { lappend next $o }
+                }
+            }
+        }
+        set queue $next
+    }
+    return $seen
+}
+
+# 1. Hold buffers taken out of setup misses
+# A chain is a run of hold buffers in series, each driving the next alone: every path through one runs through
+# all, so the chain has one hold slack at each corner, that through its first buffer.
+set chain_of [dict create]
+set chains [dict create]
+foreach inst [array names buffer_master] {
+    if {[$block findInst $inst] eq "NULL"} { error "eco_modes: the table names hold buffer $inst, not in the database" }
+}
+foreach inst [lsort [array names buffer_master]] {
+    if {$buffer_setup($inst) >= $setup_margin} continue
+    if {[dict exists $chain_of $inst]} continue
+    # Walk back to the chain's head
+    set head $inst
+    while {1} {
+        set net [eco_input_net [eco_inst $head]]
+        if {$net eq "NULL"} break
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+        }
+        if {$driver eq "" || ![info exists buffer_master($driver)] || [eco_next_in_chain [eco_inst $driver]] ne $head} break
+        set head $driver
+    }
+    set members [list $head]
+    while {[set next [eco_next_in_chain [eco_inst [lindex $members end]]]] ne ""} {
+        lappend members $next
+    }
+    foreach member $members { dict set chain_of $member $head }
+    dict set chains $head $members
+}
+set candidates {}
+dict for {head members} $chains {
+    lappend candidates [list $head $buffer_setup($head)]
+}
+set candidates [lsort -real -index 1 $candidates]
+puts "eco_modes: [llength $candidates] chains of hold buffers on setup misses"
+
+# Each chain's hold budget at each corner: its slack less the margin, less what is taken out of other chains in
+# its cones.
+dict for {head members} $chains {
+    foreach corner $corners {
+        set budget($head,$corner) [expr {$buffer_hold($head,$corner) - $hold_target}]
+    }
+}
+set removed {}
+set removed_chains 0
+foreach candidate $candidates {
+    lassign $candidate head setup
+    set members [dict get $chains $head]
+    set need [expr {$setup_margin - $setup}]
+    set gained 0.0
+    set take {}
+    foreach corner $corners { set spent($corner) 0.0 }
+    foreach member $members {
+        if {$gained >= $need} break
+        set fits 1
+        foreach corner $corners {
+            if {$spent($corner) + $buffer_delay($member,$corner) > $budget($head,$corner)} { set fits 0 }
+        }
+        if {!$fits} break
+        foreach corner $corners { set spent($corner) [expr {$spent($corner) + $buffer_delay($member,$corner)}] }
+        set gained [expr {$gained + $buffer_delay($member,$setup_corner)}]
+        lappend take $member
+    }
+    if {![llength $take]} continue
+    incr removed_chains
+    lappend removed {*}$take
+    # Other chains in this chain's cones lose the same hold
+    set last [eco_inst [lindex $members end]]
+    set cone [dict merge [eco_cone $last forward] [eco_cone [eco_inst $head] backward]]
+    dict for {other other_members} $chains {
+        if {$other eq $head} continue
+        if {[dict exists $cone $other] || [dict exists $cone [lindex $other_members end]]} {
+            foreach corner $corners {
+                set budget($other,$corner) [expr {$budget($other,$corner) - $spent($corner)}]
+            }
+        }
+    }
+}
+puts "eco_modes: [llength $removed] hold buffers taken out of $removed_chains chains"
+
+# What every cell looks like before the edits
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+# A buffer is taken out by hand: its loads move to its input net, and it and its output net are deleted.
+# remove_buffers with a list of instances took out all 19,464 buffers of the top on trial.
+proc eco_unbuffer {name} {
+    set inst [eco_inst $name]
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    if {$in eq "NULL" || $out eq "NULL" || [llength [$out getBTerms]]} {
+        error "eco_modes: hold buffer $name can't be taken out"
+    }
+    set loads {}
+    foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+foreach name $removed {
+    eco_unbuffer $name
+}
+
+# 2. Delay strings at hold misses
+# A string goes at the endpoint where the endpoint's setup slack pays for it. Else it goes at the cell input
+# nearest the endpoint on the endpoint's worst hold path whose setup slack (through that input, the worst over
+# the modes at the setup corner) pays for it; else at the input on that path with the most setup slack, as long
+# as that pays for, and the endpoint is counted as left. Inputs not in the pin tables have at least
+# eco_pin_slack of setup slack.
+set pin_floor 300.0
+proc eco_pays {setup} {
+    global inf setup_margin setup_step
+    if {$setup >= $inf} { return 1000000 }
+    return [expr {max(0, int(floor(($setup - $setup_margin) / $setup_step)))}]
+}
+set plan [dict create]
+set left {}
+set ports_left {}
+set at_end 0
+set on_path 0
+foreach key [lsort [array names hold_slack]] {
+    set pin [lindex [split $key ,] 0]
+    if {[info exists string_done($pin)]} continue
+    set string_done($pin) 1
+    set count 0
+    set worst $inf
+    foreach corner $corners {
+        if {![info exists hold_slack($pin,$corner)]} continue
+        set slack $hold_slack($pin,$corner)
+        set worst [expr {min($worst, $slack)}]
+        if {$slack >= $hold_target} continue
+        set count [expr {max($count, int(ceil(($hold_target - $slack) / $hold_step($corner))))}]
+    }
+    if {!$count} continue
+    if {![string match */* $pin]} {
+        lappend ports_left $pin
+        continue
+    }
+    set where $pin
+    set pays [eco_pays $setup_slack($pin)]
+    if {$pays >= $count} {
+        incr at_end
+    } else {
+        set best_pays $pays
+        set found 0
+        if {[info exists hold_path($pin)]} {
+            foreach input [lrange $hold_path($pin) 1 end] {
+                if {[string range $input 0 [expr {[string last / $input] - 1}]] in $removed} continue
+                set slack [expr {[info exists pin_setup($input)] ? $pin_setup($input) : $pin_floor}]
+                set input_pays [eco_pays $slack]
+                if {$input_pays >= $count} {
+                    set where $input
+                    set found 1
+                    break
+                }
+                if {$input_pays > $best_pays} {
+                    set best_pays $input_pays
+                    set where $input
+                }
+            }
+        }
+        if {$found} {
+            incr on_path
+        } else {
+            lappend left [format "%s hold %.1f ps needs %d, pays %d at %s" $pin $worst $count $best_pays $where]
+            set count $best_pays
+        }
+    }
+    if {!$count} continue
+    if {![dict exists $plan $where] || [dict get $plan $where] < $count} {
+        dict set plan $where $count
+    }
+}
+set strings 0
+set string_buffers 0
+dict for {where count} $plan {
+    set sta_pin [sta::find_pin $where]
+    if {$sta_pin eq "NULL" || $sta_pin eq ""} { error "eco_modes: no pin $where" }
+    set name [regsub -all {[^A-Za-z0-9_]} $where _]
+    for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell $string_cell -load_pins [list $sta_pin] -buffer_name eco_holdm_${name}_$k \
+            -net_name eco_holdm_net_${name}_$k
+    }
+    incr strings
+    incr string_buffers $count
+}
+puts "eco_modes: hold target $hold_target ps"
+puts "eco_modes: $string_buffers delay buffers in $strings strings: $at_end hold endpoints repaired at their pin, $on_path on their path"
+puts "eco_modes: [llength $left] hold endpoints whose setup pays for less than their miss:"
+foreach line $left { puts "  $line" }
+puts "eco_modes: [llength $ports_left] output ports with a hold miss, not repaired here: $ports_left"
+
+# 3. Slew: the driver of each net over its limit is sized to at least twice its drive where it is a buffer or an
+# inverter of less than 16 and a larger one exists; else the half of the net's loads furthest from the driver gets a buffer of its own, placed at
+# their centre. On run P the scan enable's column nets of up to 27 loads were over the limit behind BUFx16f
+# drivers that an earlier repair had put there: their wire, not their driver, sets the slew.
+set sized 0
+set split_nets 0
+set slew_left {}
+set drives(BUF) {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+set drives(INV) {1 2 3 4 5 6 8 11 13}
+set split_cell BUFx12f_ASAP7_75t_R
+proc eco_sta_pin {iterm} {
+    set name [string map {\\[ [ \\] ]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco_modes: no timing pin $name" }
+    return $pin
+}
+proc eco_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+    return [list $x $y]
+}
+foreach pin [lsort [array names slew_over]] {
+    if {![string match */* $pin]} { lappend slew_left "$pin (port)"; continue }
+    set split [string last / $pin]
+    set iterm [[eco_inst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL"} { error "eco_modes: no pin $pin" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { lappend slew_left "$pin (no net)"; continue }
+    if {[info exists slew_net_done([$net getName])]} continue
+    set slew_net_done([$net getName]) 1
+    set driver ""
+    set loads {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other } elseif {[$other isInputSignal]} { lappend loads $other }
+    }
+    if {$driver eq ""} { lappend slew_left "$pin (driven from a port)"; continue }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)x([0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> family drive flavour]} {
+        set strength [string trimright $drive f]
+        set target ""
+        foreach candidate $drives($family) {
+            if {[string trimright $candidate f] >= 2 * $strength} { set target $candidate; break }
+        }
+        if {$target ne "" && $strength < 16} {
+            set new_master [[ord::get_db] findMaster ${family}x${target}_ASAP7_75t_$flavour]
+            if {$new_master eq "NULL"} { error "eco_modes: no master ${family}x${target}_ASAP7_75t_$flavour" }
+            $inst swapMaster $new_master
+            incr sized
+            continue
+        }
+    }
+    if {[llength $loads] < 2} { lappend slew_left "$pin (driver [$inst getName] is $master, one load)"; continue }
+    lassign [eco_xy $driver] dx dy
+    set ranked {}
+    foreach load $loads {
+        lassign [eco_xy $load] x y
+        lappend ranked [list $load [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+    }
+    set ranked [lsort -real -decreasing -index 1 $ranked]
+    set far [lrange $ranked 0 [expr {([llength $ranked] + 1) / 2 - 1}]]
+    set sx 0.0
+    set sy 0.0
+    set far_pins {}
+    foreach entry $far {
+        lassign $entry load - x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend far_pins [eco_sta_pin $load]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set cx [expr {$sx / [llength $far] / $dbu}]
+    set cy [expr {$sy / [llength $far] / $dbu}]
+    insert_buffer -buffer_cell $split_cell -load_pins $far_pins -location [list $cx $cy] \
+        -buffer_name eco_slew_$split_nets -net_name eco_slew_net_$split_nets
+    # The new buffer is the one that now drives the far loads (insert_buffer may change the name it is given)
+    set placed ""
+    foreach other [[[lindex $far 0 0] getNet] getITerms] {
+        if {[$other isOutputSignal]} { set placed [$other getInst] }
+    }
+    if {$placed eq "" || [[$placed getMaster] getName] ne $split_cell} {
+        error "eco_modes: no $split_cell found in front of the far loads of [$net getName]"
+    }
+    lassign [$placed getLocation] px py
+    puts [format "eco_modes: net %s split, %d of %d loads behind %s at (%.1f, %.1f) um" [$net getName] \
+        [llength $far] [llength $loads] [$placed getName] [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+    incr split_nets
+}
+puts "eco_modes: $sized slew drivers sized up, $split_nets nets split; [llength $slew_left] pins left: $slew_left"
+
+if {[info exists ::env(FLOW_ECO_PLAN_ONLY)] && $::env(FLOW_ECO_PLAN_ONLY) eq "1"} {
+    puts "eco_modes: plan only, nothing legalised, routed or saved"
+    exit 0
+}
+
+# Only new and resized cells are legalised
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $name
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco_modes: [llength $changed] new or resized cells"
+
+# Every signal net is routed again from a new global route
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+if {![info exists groute_layer_adjustment]} { set groute_layer_adjustment $routing_layer_adjustment }
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_layer_adjustment
+set_wire_parasitics
+global_route -congestion_report_file $build_dir/reports/5_eco_congestion.rpt -verbose
+repair_antennas -iterations $antenna_iterations
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
+detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $build_dir/reports/5_eco_antenna.rpt
+save_stage 5_eco
