@@ -105,3 +105,11 @@ cse_seventh_pass,cse,sign-off shift,6.5,0,-54.6,,,,737c560,"run P; hold -29.4 at
 cse_seventh_pass,cse,sign-off capture,-130.6,-20810,-55.7,,66,,737c560,"run P; func paths, no APB path; hold -41.9 at SS, 1,088 endpoints at FF; drc 66 M4.S.2 inside the banks' streamed LEF bodies"
 cse_seventh_pass,cse,flat timing func,-130.6,-20814,-54.6,,,,f2cff70,"run P, make flat-timing; hold -8.1 at SS; capture -130.6 / -42.1 at SS, -55.7 at FF; fails"
 cse_seventh_pass,cse,flat timing shift,6.5,0,-54.6,,,,798adf0,"run P; hold -8.1 at SS (sign-off -29.4); 385 clock gate test enables held by scan_en, counted apart; fails on hold"
+cse_eighth_pass,cse,mode ECO tables on run P's routed top,-130.6,-20814,-68.8,,,,3d84ec9,"nine sessions, one mode and corner each, 4.5 min; func FF hold -54.6 and func SS setup -130.6 as sign-off; hold shown is capture at SS (sign-off -41.9)"
+cse_eighth_pass,cse,mode ECO edits and route,,,,0,0,,3d84ec9,"run Q; 4 hold buffers out; 6,062 buffers in 3,782 strings; 12 drivers sized, 6 scan enable nets split; 6,074 new or resized cells; global route 4 extra rounds; detailed route 30,539 to 0 violations; 900,106 um; stage 3,218 s"
+cse_eighth_pass,cse,sign-off func,-128.9,-16290,-30.5,,,,3d84ec9,"run Q full sign-off of signoff/cse.toml, SIGNOFF FAIL (levels: the tile's GDS written again by its final stage), 24 passed; 481 setup endpoints at SS; hold met at SS, -4.7 at TT (3), 560 endpoints at FF; port register skew 59.4 ps at TT; clock slew 222.6 ps at TT; estimates (tile views, typical-only bank)"
+cse_eighth_pass,cse,sign-off shift,-43.0,-326,-21.2,,,,3d84ec9,"run Q; 8 setup endpoints (stream 2's bucket_in, +6.5 on run P); hold met at SS, 207 endpoints at FF"
+cse_eighth_pass,cse,sign-off capture,-128.9,-16290,-30.5,,66,,3d84ec9,"run Q; func paths; hold met at SS, 560 endpoints at FF; drc 66 M4.S.2 inside the banks' streamed LEF bodies, as run P"
+cse_eighth_pass,cse_tile,sign-off rerun,91.7,0,5.3,,0,2894,3d84ec9,"the tile's final stage run again (final.tcl changed): database and views unchanged, new GDS; SIGNOFF PASS, 28 passed, record unchanged"
+cse_eighth_pass,cse,flat timing func,-128.9,-16290,-30.5,,,,3d84ec9,"run Q, make flat-timing; hold -7.8 at SS (bank 6 into tile 6's read_data register); capture as func; fails"
+cse_eighth_pass,cse,flat timing shift,-43.0,-326,-21.2,,,,3d84ec9,"run Q; hold -7.8 at SS; fails"

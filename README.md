@@ -14,57 +14,67 @@ banks.
 
 ![routed update tile, 60.97 x 84.24 um](runs/cse_tile_route.png)
 
-![engine top, run P after fill (RTL of commit a6e20f3), 681.8 x 136.4 um: signal wires M2 to M7 over the cell outlines](runs/cse_route.png)
+![engine top, run Q after fill (RTL of commit a6e20f3), 681.8 x 136.4 um: signal wires M2 to M7 over the cell outlines](runs/cse_route.png)
 
 ## Status
 
 The update tile is signed off: the full run of the sign-off command on
 `signoff/cse_tile.toml` gives **SIGNOFF PASS** in all three modes (28
-items passed, rerun at commit `ef3dbed` on the tile built from the sources
+items passed, rerun at commit `3d84ec9` on the tile built from the sources
 of commit `5615d9b`, six threads): setup +91.7 ps at SS, hold +5.3 ps at FF.
 
-The engine as a whole is **not signed off**. Run P (record *Engine top,
-seventh pass*) rebuilt the top by make from its floorplan at commit
-`737c560`, with a port buffer at every switching port, the APB slave's new
-input register, the test clock trunk delayed to the core registers' mean
-arrival, the global route's tenth held back and the routed ECO. Its full
-sign-off run of `signoff/cse.toml` gives **SIGNOFF OPEN**: 25 items pass
-(lock, size, placement, design, structure, bench, grid, equiv, coverage,
-crossings, macros, gatesim, rtl, power, mutants, parasitics, corners, lvs,
-ir, routing, exceptions, constrained, sdc, levels, goals), and every open
-item stands in `signoff/pending` with its figure:
+The engine as a whole is **not signed off**. Run Q (record *Engine top,
+eighth pass*) took run P's routed top (built by make from its floorplan at
+commit `737c560`, record *Engine top, seventh pass*) through the new mode
+ECO stage and the final stage at commit `3d84ec9`. The stage times the
+routed top in every sign-off mode at every corner, each in a session of
+its own, with every clock gate passing its clock as sign-off times it, and
+puts delay strings at the hold misses where setup pays, takes hold buffers
+off setup misses where hold allows, and sizes or splits the nets over the
+slew limit; then it routes the top again. The flow's own repairs time
+the flow's mode only, and its shift repair and its reports in the sign-off
+modes leave the registers behind held clock gates untimed. Run
+Q's full sign-off run of `signoff/cse.toml` gives **SIGNOFF FAIL**: 24
+items pass (lock, size, placement, design, structure, bench, grid, equiv,
+coverage, crossings, macros, gatesim, rtl, power, mutants, parasitics,
+corners, lvs, ir, routing, exceptions, constrained, sdc, goals); levels
+fails, since the tile's final stage ran again when the final stage's
+script changed and wrote a new tile GDS that no tile run had judged
+(the tile's full sign-off then passed again on that GDS with the same
+figures, and a run of the levels item alone passed); every open item
+stands in `signoff/pending` with its figure:
 
-- slack: func setup -130.6 ps at SS over 485 endpoints (20.8 ns in all;
-  run O: -107.1 ps over 673, 23.1 ns); func hold -54.6 ps at FF over 986
-  endpoints (run O: -92.6 ps over 2,133); shift setup met, shift hold
-  -29.4 ps at SS and -54.6 ps at FF (run O: -174.0 and -154.1 ps); capture
-  setup -130.6 ps on the func paths, with no APB path left (run O:
-  -565.0 ps from the APB address), capture hold -41.9 ps at SS and
-  -55.7 ps at FF (run O: -192.6 ps at SS). The routed ECO repairs hold in
-  the flow's mode only, which does not time the configuration domain on
-  the core clock as shift and capture do.
-- clocks: port register skew 57.7 ps at SS (34 of 1,599 over; run O
-  97.5 ps), 57.9 ps in capture (run O 166.4 ps); clock slew 219.8 ps at
-  TT against 60 ps, on 243 clock pins.
-- electrical: 70 pins over the slew limit at SS (run O 277), worst on
-  the scan enable tree's leaves; every port now meets a buffer.
+- slack: hold at SS is met in every mode (run P: -29.4 ps in shift,
+  -41.9 ps in capture). Hold at FF -30.5 ps over 560 endpoints in func and
+  capture (run P: -54.6 ps over 986, -55.7 ps over 1,088) and -21.2 ps
+  over 207 in shift; at TT -4.7 ps over 3. The worst new misses come from
+  the ECO's own reroute, which routed the tree's long nets in the north
+  band again and clocked stream 2's hold queue data registers 40 ps later.
+  Func and capture setup -128.9 ps at SS over 481 endpoints, 16.3 ns in
+  all (run P: -130.6 ps, 485, 20.8 ns); shift setup -43.0 ps over 8
+  endpoints (run P: met).
+- clocks: port register skew met at SS, 59.4 ps at TT and 65.9 ps at FF
+  on one register (run P: 57.7 ps at SS, 34 registers); clock slew
+  222.6 ps at TT against 60 ps, on 237 clock pins, behind the tree's long
+  nets of up to 140 um after one buffer.
+- electrical: 40 pins over the slew limit at SS (run P: 70), worst
+  370.7 ps.
 - drc: 66 M4 spacing markers, each inside a bank's streamed LEF body,
   between its pin shape and its obstruction; the bank has no GDS in the
   kit.
 - record: no row for the top until it passes a whole run.
 
-Of the project's own checks on run P, the chain lengths (1,311 to 1,339
-flops), the shift edges (largest 25.2%), the SLVT share (4.9%), the
-four-state run of the final netlists and the scan shift simulation of all
-32 chains (42,482 flops, reset released and held low) pass, as does the
-drop at 1.25 times the heavier load (1.15% for top and tile together,
-estimate). Flat timing fails on the same misses as sign-off (func setup
--130.6 ps, TNS -20.8 ns at SS, as sign-off; hold -54.6 ps at FF): it now
-takes off the checks that the constant scan enable removes, as sign-off
-does. It reads shift hold at SS 21 ps better than sign-off, on an APB port
-path, for a reason not yet found.
+Of the project's own checks on run Q, the chain lengths (1,311 to 1,339
+flops), the shift edges (largest 25.2%), the SLVT share (4.8%), the
+four-state run of the final netlists, the scan shift simulation of all 32
+chains (42,482 flops, reset released and held low) and the drop at 1.25
+times the heavier load (1.15% for top and tile together, estimate) pass.
+Flat timing fails on the same misses as sign-off, and also reads hold
+-7.8 ps at SS on bank 6's read data into a register inside tile 6, which
+the top's sign-off reads through the tile's Liberty view.
 `make signoff` as one call has still not been run: run P's make built the
-top, and the sign-off runs and checks were started one by one.
+top to its routed stage, run Q's make added the mode ECO and the final
+stage, and the sign-off runs and checks were started one by one.
 
 The RTL of both levels was frozen at commit `c093e68`
 (*Connection state engine plan*, after the table of levels): a later RTL change needs
@@ -77,33 +87,34 @@ register at -565.0 ps; a plain APB transfer now has one wait state.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, func and capture | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | tile: setup +91.7 ps at SS, hold +5.3 ps at FF (sources of `5615d9b`, signed off at `ef3dbed`) | tile sign-off, seventh pass |
-| | | top, run P routed with the ECO: setup -130.6 ps at SS (485 endpoints), hold -4.7 ps at SS and -54.6 ps at FF (986 endpoints) in func; capture setup -130.6 ps on the same paths, hold -41.9 ps at SS and -55.7 ps at FF (RTL of `a6e20f3`, estimate) | top sign-off, seventh pass |
+| clock, func and capture | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | tile: setup +91.7 ps at SS, hold +5.3 ps at FF (sources of `5615d9b`, signed off at `3d84ec9`) | tile sign-off, eighth pass |
+| | | top, run Q with the mode ECO: setup -128.9 ps at SS (481 endpoints), hold met at SS, -4.7 ps at TT and -30.5 ps at FF (560 endpoints) in func; capture the same (RTL of `a6e20f3`, estimate) | top sign-off, eighth pass |
 | shift | four 200 MHz phases, 150 ps uncertainty | tile: setup +2,662.6 ps, hold +5.3 ps at FF | tile sign-off, seventh pass |
-| | | top, run P: setup +6.5 ps at SS, hold -29.4 ps at SS and -54.6 ps at FF (330 endpoints) (estimate) | top sign-off, seventh pass |
+| | | top, run Q: setup -43.0 ps at SS (8 endpoints), hold met at SS, -21.2 ps at FF (207 endpoints) (estimate) | top sign-off, eighth pass |
 | tile throughput | one event every two cycles (495 per kcycle) | 500 per kcycle | tile bench, `+test=workload` |
 | engine throughput | two events per cycle (1,980 per kcycle) | 2,000 per kcycle | engine bench, `+test=workload` |
 | credit loop to tiles 0 and 7 | 8 cycles or fewer | tiles 0 and 7 each take 500 and 499 events per kcycle (a longer loop would throttle them) | engine bench, `+test=credit_end` |
 | outline | about 5:1, tiles in one row | 681.8 x 136.4 um, 5.00:1 | top second pass |
 | tile utilization | 58% | 58.7% routed | tile sign-off |
 | channels between tiles | at most 12 um | 4.53 um | top second pass |
-| layers | tile M1 to M6, top to M7, M8 and M9 power | tile routes M2 to M6; top, run P, routes M2 to M7 (69 um on M7; routing check passes) | tile sign-off, top seventh pass |
-| SLVT share | at most 25% of cells | tile 4.1%; engine 4.9% (10,455 of 213,927 cells, run P) | `make check-vt-share-tile`, `make check-vt-share-top` |
-| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.29% (sign-off, limit 0.5%); top and tile together 1.15% (VSS in shift; top's worst 1.74%, VSS in func; run P, estimate: the bank's power is an assumed 5 mW) | tile sign-off, `make ir-heavy` |
-| scan: flops per shift edge | at most 30% | 25.2% (10,709 of 42,482 on phase 2, run P) | `make check-shift-edges`, top seventh pass |
-| scan: chain lengths | within 5% | 1,311 to 1,339 flops, 2.1% (run P) | `make check-shift-edges`, top seventh pass |
-| scan: shift hold | met at SS and FF across phases | tile met; top missed, -29.4 ps at SS and -54.6 ps at FF (run P, estimate); all 32 chains shift in simulation of the final netlists of run P | tile sign-off, top seventh pass, `make scan-shift-top` |
-| cells | about 24,000 per tile, 16,000 top | tile 14,016 synthesized, 19,802 routed; top 37,751 synthesized at `a6e20f3`, 55,511 placed (sign-off's bar is 1.5 times the 32,000 of its limits); engine 213,927 cells without fill, decap and taps (run P) | tile sign-off, top seventh pass |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | tile 100%, 100%, 27/30, 16/20; top 100%, 99.5%, 27/30, 17/20 (run P's sign-off, RTL of `a6e20f3`) | CI function runs, top seventh pass |
+| layers | tile M1 to M6, top to M7, M8 and M9 power | tile routes M2 to M6; top, run Q, routes M2 to M7 (55 um on M7; routing check passes) | tile sign-off, top eighth pass |
+| SLVT share | at most 25% of cells | tile 4.1%; engine 4.8% (10,455 of 219,991 cells, run Q) | `make check-vt-share-tile`, `make check-vt-share-top` |
+| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.29% (sign-off, limit 0.5%); top and tile together 1.15% (VSS in shift; top's worst 1.81%, VSS in func; run Q, estimate: the bank's power is an assumed 5 mW) | tile sign-off, `make ir-heavy` |
+| scan: flops per shift edge | at most 30% | 25.2% (10,709 of 42,482 on phase 2, run Q) | `make check-shift-edges`, top eighth pass |
+| scan: chain lengths | within 5% | 1,311 to 1,339 flops, 2.1% (run Q) | `make cse-check-scan`, top eighth pass |
+| scan: shift hold | met at SS and FF across phases | tile met; top met at SS, missed by -21.2 ps at FF (run Q, estimate); all 32 chains shift in simulation of the final netlists of run Q | tile sign-off, top eighth pass, `make scan-shift-top` |
+| cells | about 24,000 per tile, 16,000 top | tile 14,016 synthesized, 19,802 routed; top 37,751 synthesized at `a6e20f3`, 55,511 placed (sign-off's bar is 1.5 times the 32,000 of its limits); engine 219,991 cells without fill, decap and taps (run Q) | tile sign-off, top eighth pass |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | tile 100%, 100%, 27/30, 16/20; top 100%, 99.5%, 27/30, 17/20 (run Q's sign-off, RTL of `a6e20f3`) | CI function runs, top eighth pass |
 
 Figures marked as estimates rest on the tile's abstract and Liberty or on
-the bank's typical-only model. The top's figures of run P come from the
+the bank's typical-only model. The top's figures of run Q come from the
 sign-off run on its routed database and from the project's checks on it
-(RTL of commit `a6e20f3`, flow of commit `737c560`, built by make from the
-top's floorplan; record *Engine top, seventh pass*); the tile's from its
+(RTL of commit `a6e20f3`; run P's routed top, built by make from its
+floorplan at commit `737c560`, through the mode ECO and final stages of
+commit `3d84ec9`; record *Engine top, eighth pass*); the tile's from its
 build of the sources of commit `5615d9b` and its sign-off at commit
-`ef3dbed`. README and records as of the commit that carries them. The run
-records in `runs/` give the reports behind each figure, and
+`3d84ec9`. README and records as of the commit that carries
+them. The run records in `runs/` give the reports behind each figure, and
 `runs/runs.csv` has one row per stage of each run.
 
 ## Building and testing
@@ -128,8 +139,9 @@ package).
 | `make model` | both Murphi models and their fault runs, about 5 minutes, outside CI |
 | `make cse_tile-views` | the tile from RTL to GDS and its hand-off views, about 25 minutes |
 | `make signoff-tile` | the full sign-off of the tile |
-| `make signoff` | every level to GDS, the sign-off command on each and the project's own checks; hours, outside CI. It has not been run as one call from a clean checkout: runs I, K2, O and P ran its steps one by one (records *Engine top, fourth pass* to *seventh pass*) |
+| `make signoff` | every level to GDS, the sign-off command on each and the project's own checks; hours, outside CI. It has not been run as one call from a clean checkout: runs I, K2, O, P and Q ran its steps one by one (records *Engine top, fourth pass* to *eighth pass*) |
 | `make cse-cts` | the top through its clock tree |
+| `make cse-eco` | the top's mode ECO on its routed database: timing tables in every sign-off mode and corner, hold strings, hold buffers off setup misses, slew fixes and a new route (`flow/scripts/eco_time.tcl`, `eco_modes.tcl`), about an hour |
 | `make checks` | four-state runs and the scan shift simulation of the routed tile |
 | `make cse-scan-view`, `make scan-shift-top`, `make check-shift-edges`, `make check-vt-share-top` | the engine's chain description from the routed top, its shift simulation and its chain, edge and Vt checks |
 | `make flat-timing`, `make ir-heavy` | flat timing of the engine and the drop at 1.25 times the heavier load; both need the routed top and fail plainly without it |
