@@ -188,7 +188,10 @@ the clock slew limit (nets of 120 to 140 um, by their pins' bounding
 box, behind one buffer): while the
 tree has them, any full reroute moves their arrival by tens of
 picoseconds. The shift setup miss on stream 2's ``bucket_in`` (+6.5 to
--43.0 ps) was not read.
+-43.0 ps at SS, from stream 0's hold queue count) reads the same way: its
+launch clock came 16.7 ps later, its capture clock 10.7 ps earlier, and
+its data path, which holds no string, 21.9 ps longer (the same two reads,
+shift at SS).
 
 Trials not adopted
 ------------------
