@@ -10,6 +10,8 @@ cse_THREADS ?= 12
 # The top gets the mode ECO after routing (flow/scripts/eco_modes.tcl): its hold, setup and slew in every sign-off
 # mode and corner, which the flow's own repair in the flow's mode does not see.
 cse_MODE_ECO ?= 1
+# Two rounds: the second repairs what the first round's new route moved (eco_modes.tcl).
+cse_ECO_ROUNDS ?= 2
 export TMPDIR := /tmp
 
 .PHONY: all ci signoff

@@ -5,18 +5,22 @@
 # 1,644 endpoints that no repair had seen, and setup misses behind strings of hold buffers that an earlier repair
 # had put on shared launch segments. This stage reads one timing table for each mode and corner (eco_time.tcl, each
 # written in a session of its own on the extracted routed database) and makes three kinds of edit:
-#   1. Hold buffers on a setup miss are taken out, as many as the hold slack through them allows at every corner
-#      and in every mode, less what is taken out of other strings in their fan-in or fan-out cone.
+#   1. Hold buffers on a setup miss are taken out, one by one, while every endpoint in their fan-out cone keeps its
+#      hold target at every corner or can take the lost hold back in a string at its own pin that its setup slack
+#      pays for: the hold delay moves off the shared segment to the few endpoints that need it.
 #   2. Every endpoint that misses hold in some mode at some corner gets a string of delay buffers, as many as the
 #      worst miss needs at each corner: at its pin where its setup slack in every mode pays for them, else at a
 #      cell input on its worst hold path whose setup slack pays. Where none pays for all, the string is as long as
 #      the best input pays for, and the endpoint is counted as left.
-#   3. The driver of every net over its slew limit is sized up.
-# Then only the new and resized cells are legalised, every signal wire is taken off, and the level is routed
-# again, globally and in detail, as the flow's route stage does. The database is saved as 5_eco.
+#   3. The driver of every net over its slew limit is sized up, or the far half of its loads split off.
+# Then only the new and resized cells are legalised, every signal wire except those of untouched clock nets is
+# taken off, and the level is routed again, globally and in detail, as the flow's route stage does. The database
+# is saved as 5_eco. A round with nothing to change saves the database as it was.
 #
 #   FLOW_ECO_TABLES     folder of the tables, MODE_CORNER.tsv for each mode of FLOW_MODES and corner of
 #                       FLOW_VIEW_CORNERS
+#   FLOW_ECO_FROM       the database edited: 5_route, or 5_eco in a later round
+#   FLOW_ECO_ROUND      the round, 1 unless set
 #   FLOW_ECO_PLAN_ONLY  1: stop once the edits are made and counted, before legalisation; nothing is saved
 
 source flow/scripts/common.tcl
@@ -27,7 +31,10 @@ set setup_corner SS
 if {$setup_corner ni $corners} {
     error "eco_modes: the setup corner $setup_corner is not among the corners $corners"
 }
-load_stage 5_route [list $setup_corner]
+load_stage $::env(FLOW_ECO_FROM) [list $setup_corner]
+# Cells of a later round are named apart from the first round's: eco_holdm2_..., eco_slew2_...
+set round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+set tag [expr {$round == 1 ? "" : $round}]
 set block [ord::get_db_block]
 
 # Tables
@@ -239,48 +246,131 @@ dict for {head members} $chains {
 set candidates [lsort -real -index 1 $candidates]
 puts "eco_modes: [llength $candidates] chains of hold buffers on setup misses"
 
-# Each chain's hold budget at each corner: its slack less the margin, less what is taken out of other chains in
-# its cones.
-dict for {head members} $chains {
-    foreach corner $corners {
-        set budget($head,$corner) [expr {$buffer_hold($head,$corner) - $hold_target}]
+# Endpoints in the forward cone of INST, by their timing names: register and block input pins, and ports
+proc eco_cone_ends {inst} {
+    set ends [dict create]
+    set seen [dict create]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set next {}
+        foreach current $queue {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach bterm [$net getBTerms] {
+                    dict set ends [$bterm getName] 1
+                }
+                foreach other [$net getITerms] {
+                    if {![$other isInputSignal]} continue
+                    set o [$other getInst]
+                    if {[eco_is_register $o]} {
+                        dict set ends [string map {\\[ [ \\] ]} "[$o getName]/[[$other getMTerm] getName]"] 1
+                        continue
+                    }
+                    set name [$o getName]
+                    if {[dict exists $seen $name]} continue
+                    dict set seen $name 1
+                    lappend next $o
+                }
+            }
+        }
+        set queue $next
     }
+    return [dict keys $ends]
+}
+
+# Hold buffers move from a shared segment to the endpoints' own pins, or to a branch of their hold paths. A hold buffer on a setup miss delays every
+# endpoint in its fan-out cone, though most of them had hold to spare and only a few needed it: on run Q, stream
+# 2's hold queue read pointer went through 11 hold buffers (about 300 ps at SS) to all 128 output data registers
+# for the sake of three of them, whose clock comes 200 ps late over a 125 um leaf net, and missed setup by
+# 128.9 ps. A chain's buffers are taken out one by one while every endpoint in its cone either keeps its hold
+# target at every corner or can take the lost hold back as a string that its setup slack pays for (step 2 puts
+# the strings there): at its own pin, or, for an endpoint that misses setup itself, at a cell input on its worst
+# hold path that its setup paths do not run through. On run P's route, 50 endpoints of the steering's head
+# registers missed setup by 5 to 32 ps behind one hold buffer at their own pin that their short paths needed. Each endpoint's hold slack is lowered by what is taken out in front of it, so
+# chains that share endpoints share their budget. An endpoint that misses setup itself, or a port, pays for none.
+set cone_ends_of [dict create]
+proc eco_end_fits {end spent_name out} {
+    upvar $spent_name spent
+    global corners hold_slack setup_slack hold_target hold_step inf hold_path pin_setup pin_floor removed
+    set count 0
+    foreach corner $corners {
+        if {![info exists hold_slack($end,$corner)]} continue
+        set slack [expr {$hold_slack($end,$corner) - $spent($corner)}]
+        if {$hold_slack($end,$corner) >= $inf || $slack >= $hold_target} continue
+        set count [expr {max($count, int(ceil(($hold_target - $slack) / $hold_step($corner))))}]
+    }
+    if {!$count} { return 1 }
+    if {![string match */* $end] || ![info exists setup_slack($end)]} { return 0 }
+    if {[eco_pays $setup_slack($end)] >= $count} { return 1 }
+    # Or on a branch of its worst hold path that its setup paths do not share: a cell input there whose setup
+    # slack pays, as step 2 looks for it (hold buffers taken out, or about to be, are skipped)
+    if {![info exists hold_path($end)]} { return 0 }
+    foreach input [lrange $hold_path($end) 1 end] {
+        set inst [string range $input 0 [expr {[string last / $input] - 1}]]
+        if {$inst in $removed || $inst in $out} continue
+        set slack [expr {[info exists pin_setup($input)] ? $pin_setup($input) : $pin_floor}]
+        if {[eco_pays $slack] >= $count} { return 1 }
+    }
+    return 0
+}
+set pin_floor 300.0
+proc eco_pays {setup} {
+    global inf setup_margin setup_step
+    if {$setup >= $inf} { return 1000000 }
+    return [expr {max(0, int(floor(($setup - $setup_margin) / $setup_step)))}]
 }
 set removed {}
 set removed_chains 0
+set moved_ends [dict create]
 foreach candidate $candidates {
     lassign $candidate head setup
     set members [dict get $chains $head]
     set need [expr {$setup_margin - $setup}]
+    set ends [eco_cone_ends [eco_inst [lindex $members end]]]
     set gained 0.0
     set take {}
     foreach corner $corners { set spent($corner) 0.0 }
     foreach member $members {
         if {$gained >= $need} break
+        foreach corner $corners { set trial($corner) [expr {$spent($corner) + $buffer_delay($member,$corner)}] }
         set fits 1
-        foreach corner $corners {
-            if {$spent($corner) + $buffer_delay($member,$corner) > $budget($head,$corner)} { set fits 0 }
+        foreach end $ends {
+            if {![eco_end_fits $end trial [concat $take [list $member]]]} { set fits 0; set stopped_at $end; break }
         }
         if {!$fits} break
-        foreach corner $corners { set spent($corner) [expr {$spent($corner) + $buffer_delay($member,$corner)}] }
+        array set spent [array get trial]
         set gained [expr {$gained + $buffer_delay($member,$setup_corner)}]
         lappend take $member
+    }
+    if {[llength $take] < [llength $members] && $gained < $need} {
+        set line [format "eco_modes: chain %s (%d hold buffers, setup %.1f ps) stops at %d out: endpoint %s" $head \
+            [llength $members] $setup [llength $take] $stopped_at]
+        foreach corner $corners {
+            if {[info exists hold_slack($stopped_at,$corner)]} {
+                append line [format ", hold %.1f at %s" $hold_slack($stopped_at,$corner) $corner]
+            }
+        }
+        if {[info exists setup_slack($stopped_at)]} { append line [format ", setup %.1f" $setup_slack($stopped_at)] }
+        puts $line
     }
     if {![llength $take]} continue
     incr removed_chains
     lappend removed {*}$take
-    # Other chains in this chain's cones lose the same hold
-    set last [eco_inst [lindex $members end]]
-    set cone [dict merge [eco_cone $last forward] [eco_cone [eco_inst $head] backward]]
-    dict for {other other_members} $chains {
-        if {$other eq $head} continue
-        if {[dict exists $cone $other] || [dict exists $cone [lindex $other_members end]]} {
-            foreach corner $corners {
-                set budget($other,$corner) [expr {$budget($other,$corner) - $spent($corner)}]
+    foreach end $ends {
+        foreach corner $corners {
+            if {[info exists hold_slack($end,$corner)] && $hold_slack($end,$corner) < $inf} {
+                set before $hold_slack($end,$corner)
+                set hold_slack($end,$corner) [expr {$before - $spent($corner)}]
+                if {$before >= $hold_target && $hold_slack($end,$corner) < $hold_target} { dict set moved_ends $end 1 }
             }
         }
     }
+    puts [format "eco_modes: chain %s: %d of %d hold buffers out, %.1f ps back at SS, %d endpoints in its cone" \
+        $head [llength $take] [llength $members] $gained [llength $ends]]
 }
+puts "eco_modes: [dict size $moved_ends] endpoints take back at their pins the hold taken off their shared segments"
 puts "eco_modes: [llength $removed] hold buffers taken out of $removed_chains chains"
 
 # What every cell looks like before the edits
@@ -318,12 +408,6 @@ foreach name $removed {
 # the modes at the setup corner) pays for it; else at the input on that path with the most setup slack, as long
 # as that pays for, and the endpoint is counted as left. Inputs not in the pin tables have at least
 # eco_pin_slack of setup slack.
-set pin_floor 300.0
-proc eco_pays {setup} {
-    global inf setup_margin setup_step
-    if {$setup >= $inf} { return 1000000 }
-    return [expr {max(0, int(floor(($setup - $setup_margin) / $setup_step)))}]
-}
 set plan [dict create]
 set left {}
 set ports_left {}
@@ -389,8 +473,8 @@ dict for {where count} $plan {
     if {$sta_pin eq "NULL" || $sta_pin eq ""} { error "eco_modes: no pin $where" }
     set name [regsub -all {[^A-Za-z0-9_]} $where _]
     for {set k 0} {$k < $count} {incr k} {
-        insert_buffer -buffer_cell $string_cell -load_pins [list $sta_pin] -buffer_name eco_holdm_${name}_$k \
-            -net_name eco_holdm_net_${name}_$k
+        insert_buffer -buffer_cell $string_cell -load_pins [list $sta_pin] -buffer_name eco_holdm${tag}_${name}_$k \
+            -net_name eco_holdm${tag}_net_${name}_$k
     }
     incr strings
     incr string_buffers $count
@@ -475,7 +559,7 @@ foreach pin [lsort [array names slew_over]] {
     set cx [expr {$sx / [llength $far] / $dbu}]
     set cy [expr {$sy / [llength $far] / $dbu}]
     insert_buffer -buffer_cell $split_cell -load_pins $far_pins -location [list $cx $cy] \
-        -buffer_name eco_slew_$split_nets -net_name eco_slew_net_$split_nets
+        -buffer_name eco_slew${tag}_$split_nets -net_name eco_slew${tag}_net_$split_nets
     # The new buffer is the one that now drives the far loads (insert_buffer may change the name it is given)
     set placed ""
     foreach other [[[lindex $far 0 0] getNet] getITerms] {
@@ -510,6 +594,14 @@ foreach inst [$block getInsts] {
         lappend changed $name
     }
 }
+if {![llength $changed]} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco_modes: nothing to change, the database is saved as it was routed"
+    save_stage 5_eco
+    exit 0
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -517,12 +609,70 @@ foreach inst $locked {
 check_placement -verbose
 puts "eco_modes: [llength $changed] new or resized cells"
 
-# Every signal net is routed again from a new global route
+# Every signal net is routed again from a new global route; the clock nets keep their wires
+# On run Q the new route of every net moved the clock of stream 2's hold queue data registers by 40 ps (one leaf
+# net's delay from 57.2 to 85.9 ps), which made most of the hold misses that sign-off then found. The edits here
+# touch no clock net unless a changed cell sits on it, so the clock wires stay as they were timed, and the
+# detailed route takes them as routed. A clock net is one upstream of a register's, clock gate's or block's clock
+# pin through buffers, inverters, clock gates and clock multiplexers.
+proc eco_clock_nets {block} {
+    set nets [dict create]
+    set queue {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { lappend queue $net }
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            # a clock gate passes its clock, not its enables; a clock multiplexer (AO22, cse_clock_mux) its two
+            # clocks, not its selects
+            if {[string match ICG* $master]} {
+                set pins {CLK}
+            } elseif {[string match *.u_mux [$driver getName]] && [string match AO22* $master]} {
+                set pins {A1 B1}
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                set pins {A}
+            } else {
+                continue
+            }
+            foreach pin $pins {
+                set input [$driver findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+            }
+        }
+    }
+    return $nets
+}
+set clock_nets [eco_clock_nets $block]
+set touched [dict create]
+foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+    }
+}
+set kept 0
+set taken 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire eq "NULL"} continue
+    if {[dict exists $clock_nets [$net getName]] && ![dict exists $touched [$net getName]]} {
+        incr kept
+        continue
+    }
+    odb::dbWire_destroy $wire
+    incr taken
 }
+puts "eco_modes: [dict size $clock_nets] clock nets, $kept keep their wires; wires of $taken nets taken off"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 if {![info exists groute_layer_adjustment]} { set groute_layer_adjustment $routing_layer_adjustment }
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_layer_adjustment

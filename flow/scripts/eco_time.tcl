@@ -1,6 +1,7 @@
 # Timing of the routed database in one sign-off mode at one corner, for the mode ECO (eco_modes.tcl)
 #
 #   FLOW_ECO_MODE    func, shift or capture
+#   FLOW_ECO_FROM    the database timed: 5_route, or 5_eco in a later round
 #   FLOW_ECO_CORNER  SS, TT or FF, the only corner loaded: with several corners in one session, a generated
 #                    clock's latency mixes them
 #   FLOW_ECO_TABLE   the table written, one line a fact, fields separated by tabs:
@@ -23,7 +24,8 @@ set corner $::env(FLOW_ECO_CORNER)
 set table $::env(FLOW_ECO_TABLE)
 
 source flow/scripts/mode_timing.tcl
-load_stage 5_route [list $corner]
+set from $::env(FLOW_ECO_FROM)
+load_stage $from [list $corner]
 set ::clock_tree_built 1
 mode_timing_constraints $mode [list read_constraints $mode]
 extract_routed [list $corner]
@@ -31,7 +33,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 set out [open $table.part w]
-puts $out "# mode $mode, corner $corner, database 5_route"
+puts $out "# mode $mode, corner $corner, database $from"
 
 proc eco_finite {value} {
     expr {[string is double -strict $value] && abs($value) < 1e20}
