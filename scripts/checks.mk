@@ -9,7 +9,7 @@ TOP_SCAN := $(BUILD)/cse/views/cse.scan.json
 
 .PHONY: checks checks-negative
 checks: fourstate scan-shift-tile check-vt-share-tile
-checks-negative: fourstate-negative scan-shift-negative check-vt-share-negative check-shift-edges-negative
+checks-negative: fourstate-negative scan-shift-negative check-vt-share-negative check-shift-edges-negative signoff-current-negative
 
 # simulation models of the kit's cells in every Vt flavour
 $(CHECKS_CELLS): scripts/fourstate/cell_models.py
@@ -127,3 +127,32 @@ check-shift-edges-negative:
 	@grep -q "FAIL: phase 0: 8 of 16 flops, 50.0%" $(CHECKS_BUILD)/shift_edges_negative.log \
 	    || { cat $(CHECKS_BUILD)/shift_edges_negative.log; echo "check_shift_edges failed for another reason"; exit 1; }
 	@echo "check_shift_edges finds phase 0 over the limit in the unbalanced description"
+
+# The sign-off freshness check (scripts/signoff_current.py) on three sign-off folders made here from one case file:
+# one whose report lists the file's digest must pass; one whose report lists another digest, and one without a
+# report, must fail, each on its own reason.
+SIGNOFF_CURRENT_CASE := tests/cases/signoff_current_judged.txt
+.PHONY: signoff-current-negative
+signoff-current-negative:
+	@rm -rf $(CHECKS_BUILD)/signoff_current; mkdir -p $(CHECKS_BUILD)/signoff_current/good $(CHECKS_BUILD)/signoff_current/stale \
+	    $(CHECKS_BUILD)/signoff_current/none
+	@python3 -c 'import hashlib, json, sys; d = hashlib.sha256(open(sys.argv[1], "rb").read()).hexdigest(); \
+	    bad = d[:-1] + ("0" if d[-1] != "0" else "1"); \
+	    json.dump({"inputs": {sys.argv[1]: d}}, open(sys.argv[2] + "/good/report.json", "w")); \
+	    json.dump({"inputs": {sys.argv[1]: bad}}, open(sys.argv[2] + "/stale/report.json", "w"))' \
+	    $(SIGNOFF_CURRENT_CASE) $(CHECKS_BUILD)/signoff_current
+	@python3 scripts/signoff_current.py $(CHECKS_BUILD)/signoff_current/good $(SIGNOFF_CURRENT_CASE) \
+	    || { echo "signoff_current failed a report that lists the file's digest"; exit 1; }
+	@if python3 scripts/signoff_current.py $(CHECKS_BUILD)/signoff_current/stale $(SIGNOFF_CURRENT_CASE) \
+	    > $(CHECKS_BUILD)/signoff_current/stale.log 2>&1; then \
+	    cat $(CHECKS_BUILD)/signoff_current/stale.log; echo "signoff_current passed a report of another digest"; exit 1; \
+	fi
+	@grep -q "has changed since the sign-off run" $(CHECKS_BUILD)/signoff_current/stale.log \
+	    || { cat $(CHECKS_BUILD)/signoff_current/stale.log; echo "signoff_current failed the stale report for another reason"; exit 1; }
+	@if python3 scripts/signoff_current.py $(CHECKS_BUILD)/signoff_current/none $(SIGNOFF_CURRENT_CASE) \
+	    > $(CHECKS_BUILD)/signoff_current/none.log 2>&1; then \
+	    cat $(CHECKS_BUILD)/signoff_current/none.log; echo "signoff_current passed a folder without a report"; exit 1; \
+	fi
+	@grep -q "no sign-off run there, or it has not finished" $(CHECKS_BUILD)/signoff_current/none.log \
+	    || { cat $(CHECKS_BUILD)/signoff_current/none.log; echo "signoff_current failed the empty folder for another reason"; exit 1; }
+	@echo "signoff_current passes the current report and fails the stale one and the missing one"

@@ -14,7 +14,8 @@ flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF=$
 	FLAT_TILE_SPEF=$(6) FLAT_DRY_RUN=$(7) FLAT_REPORTS=$(8) FLAT_SDC=$(FLAT_BUILD)/inputs/cse.sdc THREADS=$(FLAT_THREADS) \
 	FLOW_HOME=$(FLOW_HOME) sta -no_splash -no_init -exit scripts/flat_timing.tcl
 
-# The top's inputs, first found: the sign-off run's layout and parasitics, the flow's final netlist and views,
+# The top's inputs, first found: the sign-off run's layout and parasitics (only if that run judged the current
+# final database, scripts/signoff_current.py), the flow's final netlist and views,
 # else a dry run on the newest placed database with estimated parasitics. The tile's are its hand-off views.
 # All are copied first, with the constraints, since they may be rewritten while the runs go on. The six runs go side
 # by side, each at FLAT_THREADS.
@@ -24,6 +25,8 @@ flat-timing:
 	@rm -f $(FLAT_BUILD)/summary.txt
 	@dry=0; \
 	if [ -f $(FLAT_SIGNOFF)/layout/final.v ]; then \
+	    python3 scripts/signoff_current.py $(FLAT_SIGNOFF) $(BUILD)/cse/6_final.odb \
+	        || { echo "flat-timing: FAIL, the sign-off run in $(FLAT_SIGNOFF) is not of the current top"; exit 1; }; \
 	    top_netlist=$(FLAT_SIGNOFF)/layout/final.v; top_spef=$(FLAT_SIGNOFF)/parasitics/CORNER.spef; \
 	elif [ -f $(BUILD)/cse/6_final.v ]; then \
 	    top_netlist=$(BUILD)/cse/6_final.v; top_spef=$(BUILD)/cse/views/cse_CORNER.spef; \

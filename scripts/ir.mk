@@ -15,11 +15,16 @@ ir_run = FLOW_HOME=$(FLOW_HOME) python3 scripts/ir_heavy.py --top-db $(1) --tile
 	--tile-report $(IR_SIGNOFF_TILE)/power/instances.tsv --top-report $(IR_SIGNOFF_TOP)/power/instances.tsv \
 	--flow-toml $(3) --corner $(IR_CORNER) --threads $(IR_THREADS) --work $(2) $(4)
 
-# The routed top with its extracted parasitics, else a dry run on its newest placed or grid database
+# The routed top with its extracted parasitics, else a dry run on its newest placed or grid database. The power
+# reports come from the sign-off runs, which must have judged the current final databases (signoff_current.py).
 .PHONY: ir-heavy ir-heavy-negative
 ir-heavy:
 	@mkdir -p $(IR_BUILD)
 	@if [ -f $(BUILD)/cse/6_final.odb ]; then \
+	    python3 scripts/signoff_current.py $(IR_SIGNOFF_TOP) $(BUILD)/cse/6_final.odb \
+	        || { echo "ir-heavy: FAIL, the top's power report in $(IR_SIGNOFF_TOP) is not of the current top"; exit 1; }; \
+	    python3 scripts/signoff_current.py $(IR_SIGNOFF_TILE) $(IR_TILE_DB) \
+	        || { echo "ir-heavy: FAIL, the tile's power report in $(IR_SIGNOFF_TILE) is not of the current tile"; exit 1; }; \
 	    spef=$$(ls $(IR_SIGNOFF_TOP)/parasitics/$(IR_CORNER).spef $(BUILD)/cse/views/cse_$(IR_CORNER).spef 2>/dev/null | head -n 1); \
 	    $(call ir_run,$(BUILD)/cse/6_final.odb,$(IR_BUILD)/final,signoff/cse.flow.toml,--top-spef "$$spef"); \
 	else \
