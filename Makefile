@@ -27,13 +27,15 @@ include scripts/ir.mk
 ci:
 	bash scripts/ci.sh
 
-# Full sign-off of every level from a clean checkout to GDS, then the project's own checks. Every step runs
+# Full sign-off of every level from a clean checkout to GDS, then the project's own checks (flat timing and the
+# drop check read the top's sign-off run, so they come after it). Every step runs
 # even after a failure, and the target fails if any step did.
 .PHONY: signoff-top
 signoff-top: $(BUILD)/cse/6_final.odb
 	signoff run signoff/cse.toml --out $(BUILD)/signoff/cse-full -j $(THREADS)
 
-SIGNOFF_STEPS := signoff-tile signoff-top cse-scan-view checks scan-shift-top check-vt-share-top check-shift-edges flat-timing ir-heavy
+SIGNOFF_STEPS := signoff-tile signoff-top cse-check-scan checks fourstate-engine-netlist scan-shift-top check-vt-share-top \
+	check-shift-edges flat-timing ir-heavy
 
 signoff:
 	@failed=""; \

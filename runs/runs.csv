@@ -113,3 +113,12 @@ cse_eighth_pass,cse,sign-off capture,-128.9,-16290,-30.5,,66,,3d84ec9,"run Q; fu
 cse_eighth_pass,cse_tile,sign-off rerun,91.7,0,5.3,,0,2894,3d84ec9,"the tile's final stage run again (final.tcl changed): database and views unchanged, new GDS; SIGNOFF PASS, 28 passed, record unchanged"
 cse_eighth_pass,cse,flat timing func,-128.9,-16290,-30.5,,,,3d84ec9,"run Q, make flat-timing; hold -7.8 at SS (bank 6 into tile 6's read_data register); capture as func; fails"
 cse_eighth_pass,cse,flat timing shift,-43.0,-326,-21.2,,,,3d84ec9,"run Q; hold -7.8 at SS; fails"
+cse_ninth_pass,cse,mode ECO round 1 on run P's routed top,-130.6,-20814,-54.6,,0,,9ce0e2b,"run R; tables as run Q's; 50 hold buffers out of 50 chains, their hold moved to 52 endpoints; 6,125 buffers in 3,823 strings; 12 drivers sized, 6 nets split; 6,137 new or resized cells; 2,153 clock nets keep their wires; detailed route 32,746 to 0 violations, 897,999 um; hold shown is func at FF"
+cse_ninth_pass,cse,mode ECO round 2,-100.2,,-5.2,,0,,9ce0e2b,"run R; round 2's tables on round 1's route: func setup -100.2 at SS (428), hold -5.2 at FF (21); shift setup +4.1; 3 hold buffers out of 2 chains; 407 buffers in 390 strings; 414 new or resized cells; detailed route 32,054 to 0, 898,468 um; stage 6,106 s for both rounds; 2,009 of 2,153 clock nets with run P's wires after both"
+cse_ninth_pass,cse,sign-off func,-124.9,-14470,-12.7,,,,9ce0e2b,"run R full sign-off of signoff/cse.toml, SIGNOFF OPEN, 25 passed, open drc slack clocks electrical record; 498 setup endpoints at SS; hold +11.0 at SS, +9.4 at TT, 11 endpoints at FF; port register skew 60.7 ps at SS; clock slew 201.1 ps at TT; 4 slew pins at SS; estimates (tile views, typical-only bank)"
+cse_ninth_pass,cse,sign-off shift,-0.2,0,-12.7,,,,9ce0e2b,"run R; 1 setup endpoint at SS (stream 2's bucket_in[5]); hold met at SS and TT, 4 endpoints at FF"
+cse_ninth_pass,cse,sign-off capture,-124.9,-14470,-12.7,,66,,9ce0e2b,"run R; func paths; drc 66 M4.S.2 inside the banks' streamed LEF bodies, as runs P and Q"
+cse_ninth_pass,cse,flat timing func,-124.9,-14470,-12.7,,,,fd3eddc,"run R, make flat-timing after the sign-off run (the first start read run Q's sign-off folder; now refused); hold -8.0 at SS (bank 6 into tile 6's read_data register); capture as func; fails"
+cse_ninth_pass,cse,flat timing shift,-0.2,0,-12.7,,,,fd3eddc,"run R; hold -8.0 at SS; fails"
+cse_ninth_pass,cse,trial: clock tree with -balance_levels,,,,,,,9ce0e2b,"tree builder on run P's 4_detail, no repair, 3 threads: same tree as without (1,575 tree buffers, 481 delay buffers, 691.7 to 991.3 ps at SS); not adopted"
+cse_ninth_pass,cse,trial: steering region at placement,,,,,,,9ce0e2b,"220 x 35 um region at the middle of the north band for the steering and the crossbar's arbitration; through dbRegion alone not seen by global placement; through dbGroup honoured, but other cells kept out and the legaliser crashed (segmentation fault); not adopted"
