@@ -51,7 +51,7 @@ flow_command_cts = $(OPENROAD) -no_init -no_splash -exit flow/scripts/cts.tcl &&
 
 # Hold repair after the tree in the level's further modes (LEVEL_HOLD_MODES), each in a session of its own. The
 # script and the list are hashed only into the stages of a level that names such modes.
-flow_inputs_hold_modes = $(if $($(1)_HOLD_MODES),flow/scripts/repair_mode.tcl flow/$(1)/config.mk)
+flow_inputs_hold_modes = $(if $($(1)_HOLD_MODES),flow/scripts/repair_mode.tcl flow/scripts/mode_timing.tcl flow/$(1)/config.mk)
 flow_command_hold_modes = for mode in $$FLOW_HOLD_MODES; do \
 	FLOW_REPAIR_STAGE=4_cts FLOW_REPAIR_MODE=$$mode $(OPENROAD) -no_init -no_splash -exit flow/scripts/repair_mode.tcl \
 	|| exit 1; done

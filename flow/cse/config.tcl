@@ -97,7 +97,14 @@ set routing_layer_adjustment 0.25
 # -786.9 ps and hold -264.5 ps on its parasitics). With a tenth, the same tree routed in 6 extra rounds to
 # 975,859 um, setup -93.0 ps and hold -41.8 ps (trial T3, record Engine top, sixth pass).
 set groute_layer_adjustment 0.10
-set place_density 0.35
+# Target density of global placement. The top's cells fill a quarter of the free rows (8,163 of 32,942 um2).
+# At 0.35 the placer spread them along the whole north band: each stream's control sat by the steering table
+# and its data by its ingress, up to 400 um east, and each hold queue entry's clock gate drove registers across
+# 400 um (run P). At 0.65 the groups stay together over their pins: stream 2's control 110 to 190 um from its
+# data, 693,000 um of global route against 781,000 um with no overflow (both without the scan stitch), and the
+# registers' insertion delay after the tree spread over 178 ps against 300 ps at SS (trials on run P's netlist,
+# record Engine top, tenth pass).
+set place_density 0.65
 set place_padding 1
 set gates_held_open_modes {func shift capture}
 
@@ -134,6 +141,15 @@ set cts_gate_master ICGx4_ASAP7_75t_SL
 # took the registers' mean insertion from 696 to 656 ps and the worst slack before repair from -364 to -328 ps
 # on the tree builder's estimate (run K's placement, record Engine top, sixth pass).
 set cts_options {-repair_clock_nets -distance_between_buffers 60}
+# The tree builder's repair of long clock nets takes 173 um as the longest wire that a buffer drives, and leaf
+# nets of 100 to 150 um from a buffer to a few far registers of a gated group reached 145 to 160 ps of clock
+# slew at TT on its estimate (limit 60 ps). Every clock net is repaired again after the tree with 70 um as the
+# longest wire (cts_after.tcl). On the tenth pass's placement trials: at density 0.5, 116 register clock pins
+# over 60 ps at TT before and none after (worst 52.9 ps), the spread of insertion delay at SS rising from 178
+# to 256 ps; at 0.65 with the repair, none over (worst 55.3 ps) and a spread of 178 ps (estimates).
+set cts_max_wire_length 70
+# Hold repair in the further modes reads the constraints as sign-off times them (flow/scripts/mode_timing.tcl).
+set mode_timing 1
 
 # Routing and fill
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R

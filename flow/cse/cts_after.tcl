@@ -1,3 +1,10 @@
+# Long clock wires
+# The tree builder's own repair leaves wires of up to 173 um after a buffer; every clock net is repaired again
+# with the level's cts_max_wire_length (config.tcl), before the banks are hung on the tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $cts_max_wire_length
+
 # Banks on their tile's branch
 # Each bank takes the net that drives its tile's clock pin, so it is clocked ahead of the tile's flops by
 # the tile's own insertion delay. The bank's inputs come from the tile's registers, which keeps its hold.

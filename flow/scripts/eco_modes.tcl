@@ -183,31 +183,6 @@ proc eco_next_in_chain {inst} {
     if {![info exists buffer_master([$next getName])]} { return "" }
     return [$next getName]
 }
-# Instances in the combinational cone of INST, forward or backward, up to registers, blocks and ports
-proc eco_cone {inst direction} {
-    set seen [dict create]
-    set queue [list $inst]
-    while {[llength $queue]} {
-        set next {}
-        foreach current $queue {
-            foreach iterm [$current getITerms] {
-                if {$direction eq "forward" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-                foreach other [$net getITerms] {
-                    if {$direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
-                    set o [$other getInst]
-                    set name [$o getName]
-                    if {[dict exists $seen $name]} continue
-                    dict set seen $name 1
-                    if {![eco_is_register $o]} { lappend next $o }
-                }
-            }
-        }
-        set queue $next
-    }
-    return $seen
-}
 
 # 1. Hold buffers taken out of setup misses
 # A chain is a run of hold buffers in series, each driving the next alone: every path through one runs through

@@ -14,8 +14,15 @@ if {$stage ne "4_cts"} {
     error "repair_mode: no repair at stage $stage"
 }
 load_stage $stage $repair_corners
-set ::clock_tree_built 1
-read_constraints $mode
+# A level that sets mode_timing reads the mode's constraints as sign-off times them (mode_timing.tcl), so that
+# the registers behind the clock gates are clocked in shift mode too.
+if {[info exists mode_timing] && $mode_timing} {
+    source flow/scripts/mode_timing.tcl
+    mode_timing_constraints $mode [list read_constraints $mode]
+} else {
+    set ::clock_tree_built 1
+    read_constraints $mode
+}
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $synth_dont_use
