@@ -122,3 +122,10 @@ cse_ninth_pass,cse,flat timing func,-124.9,-14470,-12.7,,,,fd3eddc,"run R, make 
 cse_ninth_pass,cse,flat timing shift,-0.2,0,-12.7,,,,fd3eddc,"run R; hold -8.0 at SS; fails"
 cse_ninth_pass,cse,trial: clock tree with -balance_levels,,,,,,,9ce0e2b,"tree builder on run P's 4_detail, no repair, 3 threads: same tree as without (1,575 tree buffers, 481 delay buffers, 691.7 to 991.3 ps at SS); not adopted"
 cse_ninth_pass,cse,trial: steering region at placement,,,,,,,9ce0e2b,"220 x 35 um region at the middle of the north band for the steering and the crossbar's arbitration; through dbRegion alone not seen by global placement; through dbGroup honoured, but other cells kept out and the legaliser crashed (segmentation fault); not adopted"
+cse_tenth_pass,cse,trial: seeded incremental placement,,,,,,,00f42df,"steering table, stream control and crossbar arbitration (1,530 instances) seeded from the ninth pass's fenced trial, global_placement -incremental, 5 threads: ingress queues pushed to both ends, stream 2 data at x 534 to 665 um; detail stage stopped (RSZ-3006, buffer before a do-not-touch port buffer); not adopted"
+cse_tenth_pass,cse,trial: global route at density 0.35,-21.7,,,0,,,00f42df,"run P's placement without the scan stitch, detail stage, global route without a tree, ideal clocks, SS: 781,052 um; worst path the request and grant loop"
+cse_tenth_pass,cse,trial: global route at density 0.5,-36.3,,,0,,,00f42df,"placement at 0.5 from run P's 3_pdn, 5 threads, no stitch, detail stage, global route without a tree: 737,319 um; detail stage 129 electrical buffers, 6 setup buffers, 98 resized"
+cse_tenth_pass,cse,trial: global route at density 0.65,-51.6,,,0,,,00f42df,"placement at 0.65, as above: 692,824 um; detail stage 80 electrical buffers, no setup buffer, 66 resized; worst path flip owner to the ACK ingress count (request and grant loop, 27 cells)"
+cse_tenth_pass,cse,trial: clock tree on run P's placement,,,,,,,00f42df,"tree builder and legalisation on run P's 4_detail, no repair: 187 register clock pins over 60 ps at TT (worst 159.9 ps), insertion 691.7 to 991.3 ps at SS (estimate); with sink clusters of 10 within 20 um: 199 over, 681.1 to 991.3 ps"
+cse_tenth_pass,cse,trial: clock tree at density 0.5,,,,,,,00f42df,"116 over 60 ps at TT, 659.2 to 837.0 ps at SS; clock nets repaired again at 40 um: none over, 686.7 to 1,082.5 ps; at 70 um: none over (worst 52.9 ps), 626.2 to 882.3 ps (estimates)"
+cse_tenth_pass,cse,trial: clock tree at density 0.65,,,,,,,00f42df,"66 over 60 ps at TT (worst 157.3 ps), 546.9 to 713.1 ps at SS; repaired again at 70 um: none over (worst 55.3 ps), 540.1 to 717.9 ps (estimates); adopted in f4a52ba"
