@@ -213,3 +213,40 @@ comparison.
        hold -20.2 ps at SS and -74.6 ps at FF (global route parasitics)
      - 979,326 um; setup -120.8 ps (TNS -40,306 ps), hold -46.0 ps and
        -96.1 ps
+   * - detailed route and the route stage's ECO (flow mode, extracted)
+     - 787,287 um; before the ECO setup -200.9 ps at SS (the phase gate
+       enable from the scan phase ports, which the flow's mode times and
+       sign-off's func does not; functional worst -24.3 ps after its setup
+       pass), hold -30.4 ps at SS and -78.6 ps at FF; after: 796,452 um,
+       no routing violation, setup -70.1 ps (TNS -19,517 ps), hold -2.8
+       ps at SS and -46.8 ps at FF; stage 11,920 s
+     - 887,744 um; before the ECO -111.5 ps, hold -138.6 ps at FF
+
+Open after run S
+----------------
+
+- Run S stops at ``5_route``: its mode ECO, final stage, sign-off and the
+  project's checks are for the next session. Its routed database is the
+  input; every sign-off figure in the README and in ``signoff/pending``
+  is still run R's.
+- The route stage took 11,920 s against about 6,800 s on run P, most of it
+  in the route stage's ECO reroute; not read yet.
+- Port register skew: on run S's tree the transmit ingress queue's
+  registers are clocked from 510.9 ps at SS against a mean of 588.7 ps,
+  78 ps early (limit 50 ps), and ``tile_act_credit`` up to 672 ps; the
+  tree builder balances latency but not to the port registers' window.
+  Not addressed in this pass.
+- Clock slew: 8 register clock pins over 60 ps at TT on the tree stage's
+  estimate (worst 63.1 ps), after its hold buffers and legalisation; the
+  routed figure is sign-off's to give.
+- The request and grant loop (flip owner or look-up owner, arbiter,
+  grant, look-up and head load, ingress pop) is 27 cells deep and is the
+  worst path on every trial's global route; a change to the logic
+  (a registered one-hot tile request, for one) needs a reason from run S's
+  sign-off first.
+- The hold queue entries' bucket bits share their entry's clock gate
+  while they sit by the stream's control; they are the latest registers
+  of the tree (676 ps at SS on run S) behind the second clock net repair.
+- Noticed, left alone: the detail stage's electrical repair stops with
+  RSZ-3006 when an output port's net needs a buffer in front of its
+  do-not-touch port buffer (seen only on the seeded placement trial).

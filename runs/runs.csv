@@ -129,3 +129,7 @@ cse_tenth_pass,cse,trial: global route at density 0.65,-51.6,,,0,,,00f42df,"plac
 cse_tenth_pass,cse,trial: clock tree on run P's placement,,,,,,,00f42df,"tree builder and legalisation on run P's 4_detail, no repair: 187 register clock pins over 60 ps at TT (worst 159.9 ps), insertion 691.7 to 991.3 ps at SS (estimate); with sink clusters of 10 within 20 um: 199 over, 681.1 to 991.3 ps"
 cse_tenth_pass,cse,trial: clock tree at density 0.5,,,,,,,00f42df,"116 over 60 ps at TT, 659.2 to 837.0 ps at SS; clock nets repaired again at 40 um: none over, 686.7 to 1,082.5 ps; at 70 um: none over (worst 52.9 ps), 626.2 to 882.3 ps (estimates)"
 cse_tenth_pass,cse,trial: clock tree at density 0.65,,,,,,,00f42df,"66 over 60 ps at TT (worst 157.3 ps), 546.9 to 713.1 ps at SS; repaired again at 70 um: none over (worst 55.3 ps), 540.1 to 717.9 ps (estimates); adopted in f4a52ba"
+cse_tenth_pass,cse,detailed placement flow mode,13.6,0,,,,,f4a52ba,"run S, make from synthesis at density 0.65; ideal clocks; 427 electrical buffers"
+cse_tenth_pass,cse,clock tree flow mode report,-25.5,-1950,-11.9,,,,f4a52ba,"run S; registers 510.9 to 676.2 ps at SS (banks ahead by design); 4,102 hold buffers; 8 clock pins over 60 ps at TT on the estimate"
+cse_tenth_pass,cse,global route,-99.5,-24967,-20.2,0,,,f4a52ba,"run S; 875,938 um; hold -74.6 at FF; estimate"
+cse_tenth_pass,cse,detailed route and route ECO flow mode,-70.1,-19517,-2.8,,0,,f4a52ba,"run S; 787,287 um before the ECO (setup -200.9, hold -78.6 at FF), 796,452 um after; hold -46.8 at FF; extracted; stage 11,920 s; mode ECO, final and sign-off not run"

@@ -71,6 +71,16 @@ paths, and the next rebuild starts from placement. A placement region
 for the steering was tried and does not work in the installed placer
 (the legaliser crashes).
 
+Since run R the top's flow has changed (commit `f4a52ba`, record
+*Engine top, tenth pass*): global placement at a target density of 0.65
+in place of 0.35, which keeps each stream's control, data and ingress
+together over their pins instead of spreading them along the band, and a
+second repair of long clock nets after the tree (70 um), with the shift
+mode's hold repair reading the constraints as sign-off times them. Run S,
+the top rebuilt by make with that flow, is routed (796,452 um, no routing violation; setup -70.1 ps at SS and hold -46.8 ps at FF in the flow's own mode on extracted wires, before the mode ECO; estimates); its
+mode ECO, final stage and sign-off are still to run, so every figure of
+the top in this file and in `signoff/pending` is still run R's.
+
 Of the project's own checks on run R, the chain lengths (1,311 to 1,339
 flops), the shift edges (largest 25.2%), the SLVT share (4.7%), the
 four-state runs of the RTL and of the final netlists, the scan shift
