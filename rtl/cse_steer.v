@@ -60,7 +60,7 @@ module cse_steer (
     end
   endfunction
 
-  // AND-OR reads of a row and of an entry with selects already decoded one-hot (the streams' look-up)
+  // AND-OR read of a row with its class select already decoded one-hot (the streams' look-up)
   function [23:0] class_row_onehot;
     input [767:0] rows;
     input [31:0]  class_onehot;
@@ -72,14 +72,14 @@ module cse_steer (
     end
   endfunction
 
-  function [2:0] row_entry_onehot;
+  function [2:0] row_entry;
     input [23:0] row;
-    input [7:0]  entry_onehot;
+    input [2:0]  entry_sel;
     integer      k;
     begin
-      row_entry_onehot = 3'd0;
+      row_entry = 3'd0;
       for (k = 0; k < 8; k = k + 1)
-        row_entry_onehot = row_entry_onehot | (row[3*k +: 3] & {3{entry_onehot[k]}});
+        row_entry = row_entry | (row[3*k +: 3] & {3{entry_sel == k[2:0]}});
     end
   endfunction
 
@@ -114,21 +114,28 @@ module cse_steer (
   wire [2:0] lane_waiting;
 
   genvar s;
+  genvar c;
   generate
     for (s = 0; s < 3; s = s + 1) begin : g_stream
       // Head register: the ingress head, one cycle ahead of its look-up, so that the table look-up starts
       // from a register rather than behind the ingress's read pointer and entry select. It moves on whenever
       // the lookup register takes it, and it takes the next ingress event in the same cycle.
-      // The head register also keeps its bucket's class and entry decoded one-hot, loaded with the same
-      // event, so that the table read is an AND-OR on register outputs with no decoder in front of it.
+      // The head register also keeps its bucket's class predecoded, bits 4:3 and 7:5 each one-hot, loaded
+      // with the same event, so that one AND2 level stands between the register and the table's AND-OR read.
+      // A full one-hot class (32 wires a stream) crowded the north band's global route.
       reg          head_valid;
       reg [127:0]  head_data;
-      reg [31:0]   head_class;
-      reg [7:0]    head_entry;
+      reg [3:0]    head_class_low;
+      reg [7:0]    head_class_high;
       wire [127:0] head_in = head_data;
       wire [7:0]   bucket_in = head_in[7:0];
+      wire [31:0]  head_class;
       wire [23:0]  row_in = class_row_onehot(table_flat, head_class);
-      wire [2:0]   owner_in = row_entry_onehot(row_in, head_entry);
+      wire [2:0]   owner_in = row_entry(row_in, bucket_in[2:0]);
+
+      for (c = 0; c < 32; c = c + 1) begin : g_class
+        assign head_class[c] = head_class_high[c / 4] & head_class_low[c % 4];
+      end
 
       reg          lookup_valid;
       reg [127:0]  lookup_data;
@@ -212,8 +219,8 @@ module cse_steer (
       always @(posedge clk) begin
         if (head_load) begin
           head_data <= in_data[128*s +: 128];
-          head_class <= 32'd1 << in_data[128*s + 3 +: 5];
-          head_entry <= 8'd1 << in_data[128*s +: 3];
+          head_class_low <= 4'd1 << in_data[128*s + 3 +: 2];
+          head_class_high <= 8'd1 << in_data[128*s + 5 +: 3];
         end
       end
 
