@@ -34,7 +34,7 @@ ci:
 signoff-top: $(BUILD)/cse/6_final.odb
 	signoff run signoff/cse.toml --out $(BUILD)/signoff/cse-full -j $(THREADS)
 
-SIGNOFF_STEPS := signoff-tile signoff-top cse-check-scan checks fourstate-engine-netlist scan-shift-top check-vt-share-top \
+SIGNOFF_STEPS := signoff-tile signoff-top check-bank-pin-gaps cse-check-scan checks fourstate-engine-netlist scan-shift-top check-vt-share-top \
 	check-shift-edges flat-timing ir-heavy
 
 signoff:

@@ -9,7 +9,7 @@ TOP_SCAN := $(BUILD)/cse/views/cse.scan.json
 
 .PHONY: checks checks-negative
 checks: fourstate scan-shift-tile check-vt-share-tile
-checks-negative: fourstate-negative scan-shift-negative check-vt-share-negative check-shift-edges-negative signoff-current-negative
+checks-negative: fourstate-negative scan-shift-negative check-vt-share-negative check-shift-edges-negative signoff-current-negative check-bank-pin-gaps-negative
 
 # simulation models of the kit's cells in every Vt flavour
 $(CHECKS_CELLS): scripts/fourstate/cell_models.py
@@ -182,3 +182,26 @@ lockstep-negative: $(CHECKS_CELLS)
 	    || { cat $(CHECKS_BUILD)/lockstep-negative/run.log; echo "lockstep failed, but not on the migration mask"; exit 1; }
 	@grep "LOCKSTEP FAIL" $(CHECKS_BUILD)/lockstep-negative/run.log | head -2
 	@echo "lockstep finds the fault in the migration controller's mask"
+
+# Stand-in for the sign-off's drc item on the banks (signoff/pending): every M4.S.2 marker of the top's sign-off
+# run must lie between a signal pin and a supply pin of the kit's bank LEF, 24 nm apart on one track.
+BANK_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+BANK_PIN_GAPS = python3 scripts/check_bank_pin_gaps.py --lef $(BANK_LEF) --macro fakeram_256x128 --layer M4 --rule M4.S.2
+.PHONY: check-bank-pin-gaps check-bank-pin-gaps-negative
+check-bank-pin-gaps:
+	$(BANK_PIN_GAPS) --violations $(BUILD)/signoff/cse-full/drc/violations.txt --def $(BUILD)/cse/6_final.def
+
+# A marker in the gap of the case's bank passes; one beside the bank, in the gap to the tile, must fail.
+check-bank-pin-gaps-negative:
+	@mkdir -p $(CHECKS_BUILD)/bank_pin_gaps
+	@$(BANK_PIN_GAPS) --violations tests/cases/bank_pin_gaps_in_gaps.txt --def tests/cases/bank_pin_gaps.def \
+	    > $(CHECKS_BUILD)/bank_pin_gaps/in_gaps.log 2>&1 \
+	    || { cat $(CHECKS_BUILD)/bank_pin_gaps/in_gaps.log; echo "bank pin gaps failed markers in the bank's own gaps"; exit 1; }
+	@if $(BANK_PIN_GAPS) --violations tests/cases/bank_pin_gaps_outside.txt --def tests/cases/bank_pin_gaps.def \
+	    > $(CHECKS_BUILD)/bank_pin_gaps/outside.log 2>&1; then \
+	    cat $(CHECKS_BUILD)/bank_pin_gaps/outside.log; echo "bank pin gaps passed a marker outside the bank"; exit 1; \
+	fi
+	@grep -q "(409.900, 16.272) to (409.930, 16.296) lies in no gap" $(CHECKS_BUILD)/bank_pin_gaps/outside.log \
+	    || { cat $(CHECKS_BUILD)/bank_pin_gaps/outside.log; echo "bank pin gaps failed, but not on that marker"; exit 1; }
+	@grep "lies in no gap\|BANK PIN GAPS FAIL" $(CHECKS_BUILD)/bank_pin_gaps/outside.log
+	@echo "bank pin gaps places the bank's own markers and fails the one outside"

@@ -40,6 +40,7 @@ step "chain check on a bad input" make --no-print-directory check-scan-negative
 step "Vt share check on a bad input" make --no-print-directory check-vt-share-negative
 step "shift edge check on a bad input" make --no-print-directory check-shift-edges-negative
 step "sign-off freshness check on a bad input" make --no-print-directory signoff-current-negative
+step "bank pin gap check on a bad input" make --no-print-directory check-bank-pin-gaps-negative
 
 if [ ${#missed[@]} -gt 0 ]; then
     echo "failed steps: ${missed[*]}"
