@@ -73,7 +73,12 @@ class and entry decoded one-hot beside the event, so that the owner table's
 read for the look-up is an AND-OR on register outputs; its reason is run
 V's sign-off report, whose worst setup family at SS ran from the head
 register's bucket bits through the 5-to-32 class decode, about 480 ps of
-a 1,007 ps path (record *Engine top, thirteenth pass*). Every test of the
+a 1,007 ps path (record *Engine top, thirteenth pass*). A fifth change
+(commit ``11d87fe``) keeps the class predecoded instead, bits 4:3 and 7:5
+each one-hot (12 register bits a stream in place of 40), and the entry
+binary as before, since with the full one-hot class and entry the global
+route of the north band overflowed and cleared only by detours through
+the channels between tiles (record *Engine top, thirteenth pass*). Every test of the
 top's testbench gives the same outputs on every cycle as the RTL before
 these changes, and the probed registers equal the signals they replace
 (``make lockstep``).

@@ -117,7 +117,7 @@ signoff-top flat-timing`.
 
 The RTL of both levels was frozen at commit `c093e68`
 (*Connection state engine plan*, after the table of levels): a later RTL change needs
-a reason from a report, a review or a failing test. Four have been made.
+a reason from a report, a review or a failing test. Five have been made.
 The APB slave registers every input before any logic (commit `a6e20f3`),
 since run O's capture-mode sign-off put the APB address into the read data
 register at -565.0 ps; a plain APB transfer now has one wait state. The
@@ -132,7 +132,10 @@ register keeps its bucket's class and entry one-hot beside the event
 (commit `a00fe9b`), so that the owner table's read has no decoder after
 the register, for run V's worst setup family at sign-off, where the
 5-to-32 class decode took about 480 ps (record *Engine top, thirteenth
-pass*). None of them
+pass*). Since commit `11d87fe` the head register keeps the class
+predecoded instead (bits 4:3 and 7:5, each one-hot, 12 bits a stream) and
+the entry binary, because the full one-hot form (40 bits a stream)
+overflowed the north band's global route. None of them
 changes what the engine does on any cycle: `make lockstep` runs every
 test of the top's testbench on the RTL of commit `dda658c` and on the
 current RTL side by side and finds every output and every probed register
