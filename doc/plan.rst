@@ -708,7 +708,7 @@ follows the capturing clock.
 Floorplan
 ---------
 
-The outline is a strip about 682 x 136 um (5.0:1) between the packet
+The outline is a strip about 683 x 142 um (4.8:1) between the packet
 parser to the north and the DMA engine to the south, with the tiles in one
 row. From west to east it holds a 16 um end column and eight tile slots.
 Each slot holds the tile and, east of it, its bank in R0 orientation,
@@ -724,12 +724,12 @@ end column          16 um wide                          APB, reset, test mux
 tile                60.97 x 84.24 um                    58% routed
 gap tile to bank    about 1 um                          bank pins face tile
 bank                16.72 x 84 um, R0                   macro
-channel             4.53 um                             at most 12 um
-tile slot           60.97 + 1 + 16.72 + 4.53 = 83.2 um
-length              16 + 8 x 83.2 = 682 um
-north band          36 um                               source bus wiring
+channel             4.69 um                             at most 12 um
+tile slot           60.97 + 1 + 16.72 + 4.69 = 83.4 um
+length              16 + 8 x 83.4 = 683 um
+north band          42 um                               source bus wiring
 south band          16 um                               action bus wiring
-height              36 + 84.24 + 16 = 136.4 um
+height              42 + 84.24 + 16 = 142.3 um
 ==================  ==================================  =====================
 
 The tile's size follows from its netlist. Its 14,016 cells take 2,077 um²
@@ -743,9 +743,11 @@ at 58.7% after routing (run record *Update tile sign-off*). The tile is made as
 tall as the bank (84.24 um, whole rows plus the core margins), which keeps
 the outline short and each bank pin opposite the tile, and it is 60.97 um
 wide. The top's floorplan takes the size from the tile's abstract and
-picks the channel that brings the outline nearest 5:1, down to 2 um, so
-with this tile and the 36 um north band the channel is 4.53 um and the
-ratio 5.00:1.
+picks the channel that brings the outline nearest its ratio, down to 2 um.
+That ratio was 5:1 with a 36 um north band (channel 4.53 um). When the band
+grew to 42 um (below) the ratio went to 4.8:1, so that the channel stays
+at 4.69 um and the outline keeps its length, since every east-west path
+and the clock tree grow with it.
 
 The bands are sized by their wires. Counting each of its 9,487 flops as a
 scan flop (0.36 um²) and its other cells at about 0.09 um² (an
@@ -756,8 +758,8 @@ North band wiring
 ~~~~~~~~~~~~~~~~~
 
 The east-west buses run in the bands, on the horizontal layers M4 and M6.
-At the ASAP7 pitches (48 nm on M4, 64 nm on M6) the 36 um band offers
-750 + 562 = 1,312 tracks. The busiest cross-section lies beside the centre.
+At the ASAP7 pitches (48 nm on M4, 64 nm on M6) a 36 um band offers
+750 + 562 = 1,312 tracks, and the 42 um band 875 + 656 = 1,531. The busiest cross-section lies beside the centre.
 
 =======================================================  =========
 wires beside the centre                                  count
@@ -769,7 +771,7 @@ copy returns, combined along the band                    65
 total                                                    about 700
 =======================================================  =========
 
-That is 53% of the tracks. The copy returns of the eight tiles meet in an
+That is 53% of a 36 um band's tracks (46% at 42 um). The copy returns of the eight tiles meet in an
 AND-OR, and its gates must be placed along the band so that each half
 brings a single 65-bit bus to the centre. If the whole AND-OR sat at the
 centre, the four copy buses of one half (260 wires) would raise the count
@@ -780,7 +782,11 @@ routing overflowed over the tile row. At 30 um the cells stayed in the band,
 but after the clock tree and hold repair the middle of the band, where the
 buses fan out from the crossbar, still overflowed (8,866 tracks after five
 rounds). At 36 um a global route of the placed top leaves one track over
-(run record *Engine top, second pass*).
+(run record *Engine top, second pass*). Later runs at 36 um cleared the
+band's overflow only by detours through the channels beside tile 2, where
+the steering table and its three look-up reads sit (31 nets on run X, the
+worst path a single 635 ps hop), so the band is now 42 um (run record
+*Engine top, fourteenth pass*).
 
 Those track counts, and the global routes up to the sixth pass, held back a
 quarter of each layer's tracks, the placer's estimate for the straps, vias
