@@ -172,3 +172,8 @@ cse_thirteenth_pass,cse,detailed route (stopped),,,,,,,31747d8,"run W stopped in
 cse_thirteenth_pass,cse,"run A, tree, flow's own mode",-37.7,-205.2,-4.1,,,,a00fe9b,"run A: RTL a00fe9b, flow without the fanout limit (cse_SDC=constraints/cse.sdc), scratch work tree, twelve threads; SS; 98 registers moved; 4,508 + 81 hold buffers; insertion 346.6 to 703.9 ps"
 cse_thirteenth_pass,cse,"run A, global route, flow's own mode",-394.9,-16115.5,-15.1,0,,,a00fe9b,"run A; SS; 27 extra iterations to clear overflow; 967,462 um (run V 889,206, run W 1,003,418); 81 north-band nets detour through the channel at x 172 to 185 um; hold -61.8 at FF"
 cse_thirteenth_pass,cse,"run B, global placement",,,,,,,3c600fd,"run B: run V's RTL (cse_steer.v of c283950), flow without the fanout limit, placement only, scratch work tree, twelve threads; 40,224 synthesized cells; routability loop: overflow 1,625.3 first, 223.7 last (lowest 217.1), weighted congestion 1.047 last; runs W and A end at 285.3 and 299.1"
+cse_fourteenth_pass,cse,"run X, tree, flow's own mode",-21.0,-26.2,-6.9,,,,11d87fe,"run X: RTL 11d87fe (predecoded head class), 36 um north band, twelve threads; SS; 132 registers moved; 134 + 93 hold buffers; insertion 361.3 to 688.6 ps"
+cse_fourteenth_pass,cse,"run X, global route, flow's own mode",-345.6,-10333.7,-30.0,0,,,11d87fe,"run X; SS; 25 extra rounds to clear overflow; 934,957 um; 31 north-band nets detour below y = 95 um (x 160 to 270 um); worst path one 635.5 ps hop on such a net; not routed"
+cse_fourteenth_pass,cse,"run B2, global route, sign-off func",-63.0,-10073.0,,0,,,e62cc86,"run B2: run V's RTL (cse_steer.v of c283950), flow without the fanout limit, scratch work tree, three threads, from synthesis; 4 extra rounds, 889,206 um, flow's mode -48.9 ps: run V's figures; 348 endpoints; estimate"
+cse_fourteenth_pass,cse,"run Y, tree, flow's own mode",-0.3,-0.3,2.7,,,,039b025,"run Y: RTL 11d87fe, 42 um north band, outline 683.0 x 142.3 um, twelve threads; SS; 73 registers moved; 3,975 + 27 hold buffers; insertion 341.8 to 791.5 ps"
+cse_fourteenth_pass,cse,"run Y, global route, sign-off func",-93.1,-11191.5,-26.4,0,,,039b025,"run Y's 5_groute in a scratch session, SS; 7 extra rounds, 876,357 um; 308 endpoints (head data 140, look-up data 117, one-hot owner 13); worst stream 0's hq_first into ingress count; flow's mode -157.5 ps (scan enable into the banks); shift -21.4 ps over 108; estimate"

@@ -75,27 +75,27 @@ steps: balancing the trees on the global route's parasitics or with the
 global router's layers in the estimate, and less insertion delay; the
 RTL change for the owner-table path has been made since (below).
 
-Since run V, the RTL and the flow have each had one change (record
-*Engine top, thirteenth pass*), and neither has reached a sign-off run.
-Each stream's head register now keeps its bucket's class and entry
-one-hot (commit `a00fe9b`), taking the 5-to-32 decode off run V's worst
-path, and the flow's repairs keep nets to 32 loads (commit `31747d8`,
-`flow/cse/repair.sdc`, not read by sign-off). Run W, the whole engine
-built with both from an empty build folder, read -449.0 ps in func with
-sign-off's constraints at SS on its global route (1,469 endpoints; run
-V: -63.0 ps over 344) and was stopped in detailed routing. The global
-router cleared an overflow in the north band only by sending nets down
-the channels between tiles and back (120 nets with every pin in the north
-band through one channel), and those detours are its worst paths. Run A,
-the same RTL without the fanout limit, gives the same picture at its
-global route (-394.9 ps in the flow's own mode; run V: -48.9 ps), so the
-detours come with the RTL change, which widens the wires from each head
-register to the table from 8 to 40 bits per stream; whether that alone
-fills the band or moved the placement by chance was not isolated. Run
-V's RTL placed again (run B) ends the placer's routability loop with 20
-to 25% less estimated overflow than runs W and A. The next step is to see
-where the extra wires cross the band, then to keep the decode by the
-table or to give the band more room.
+Since run V the RTL has had two changes and the flow two (records
+*Engine top, thirteenth pass* and *fourteenth pass*). Each stream's head
+register first kept its bucket's class and entry one-hot (commit
+`a00fe9b`), taking the 5-to-32 decode off run V's worst path, and the
+flow's repairs keep nets to 32 loads (commit `31747d8`,
+`flow/cse/repair.sdc`, not read by sign-off). Runs W and A built with the
+one-hot register overflowed the north band's global route over tile 2,
+where the steering table sits, and cleared it only by sending nets down
+the channels beside tile 2 and back (-449.0 ps in func with sign-off's
+constraints at SS on run W's global route). The head register now keeps
+the class predecoded (commit `11d87fe`, 12 bits a stream), which still
+overflowed there in the 36 um band (run X: 25 extra rounds, 31 nets
+detoured, -345.6 ps in the flow's own mode). Run V's RTL built again on
+this machine (run B2) reproduces run V's global route to the micrometre,
+so the head register change, not the machine, crowds the band. The north
+band is now 42 um and the outline 683.0 x 142.3 um at 4.8:1 with 4.69 um
+channels (commit `039b025`). Run Y, the engine rebuilt by make with both,
+reads -93.1 ps over 308 endpoints in func with sign-off's constraints at
+SS on its global route (7 extra rounds, 876,357 um; run V: -63.0 ps over
+344); its worst paths are logic from stream 0's hold queue turn into the
+ingress count and the grant into the look-up data, with no detour.
 
 Run V's route stage took 3,494 s and its mode ECO 3,225 s; from its
 floorplan to the end of the checks the top took three and a quarter
@@ -185,7 +185,7 @@ it). It runs the lock check, the function group of the sign-off command
 with coverage and mutants at both levels, the tile through global
 placement, `signoff run --early` on both levels, the floorplan and scan
 check, the four-state runs and the negative test of each of the project's
-own checks, and the lock-step RTL comparison with its negative run. It took 18 minutes on 6 threads in a clean clone with an empty HOME, beside a placement run of the top (commit `3c600fd`, 17 passed, 0 failed).
+own checks, and the lock-step RTL comparison with its negative run. It took 17 minutes on 6 threads in a clean clone with an empty HOME, beside the route stage of the top (commit `adc7190`, 18 passed, 0 failed).
 
 The project needs these tools on the machine: the sign-off command
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Yosys
