@@ -1,5 +1,5 @@
 Engine top, fourteenth pass: predecoded head class, 42 um north band, run Y
-==========================================================================
+===========================================================================
 
 This record covers run X (the head register's class predecoded, commit
 ``11d87fe``, in the 36 um north band) to its global route, run B2 (run
