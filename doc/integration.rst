@@ -12,19 +12,19 @@ Hand-off views
 
 Every view is rebuilt by make from the committed sources. None is committed.
 
-==========================  ==========================================  =====================
-view                        file under ``build/``                       make target
-==========================  ==========================================  =====================
-tile GDS                    ``cse_tile/6_final.gds``                    ``cse_tile-final``
-tile database               ``cse_tile/6_final.odb``                    ``cse_tile-final``
-tile abstract (LEF)         ``cse_tile/views/cse_tile.lef``             ``cse_tile-views``
-tile Liberty, SS/TT/FF      ``cse_tile/views/cse_tile_{SS,TT,FF}.lib``  ``cse_tile-views``
-tile netlist                ``cse_tile/views/cse_tile.v``               ``cse_tile-views``
-tile parasitics             ``cse_tile/views/cse_tile_{SS,TT,FF}.spef`` ``cse_tile-views``
-tile constraints            ``cse_tile/views/cse_tile.sdc``             ``cse_tile-views``
-tile scan chains            ``cse_tile/views/cse_tile.scan.json``       ``cse_tile-views``
-top database, GDS, views    ``cse/``                                    ``cse-final``
-==========================  ==========================================  =====================
+==========================  ===========================================  =====================
+view                        file under ``build/``                        make target
+==========================  ===========================================  =====================
+tile GDS                    ``cse_tile/6_final.gds``                     ``cse_tile-final``
+tile database               ``cse_tile/6_final.odb``                     ``cse_tile-final``
+tile abstract (LEF)         ``cse_tile/views/cse_tile.lef``              ``cse_tile-views``
+tile Liberty, SS/TT/FF      ``cse_tile/views/cse_tile_{SS,TT,FF}.lib``   ``cse_tile-views``
+tile netlist                ``cse_tile/views/cse_tile.v``                ``cse_tile-views``
+tile parasitics             ``cse_tile/views/cse_tile_{SS,TT,FF}.spef``  ``cse_tile-views``
+tile constraints            ``cse_tile/views/cse_tile.sdc``              ``cse_tile-views``
+tile scan chains            ``cse_tile/views/cse_tile.scan.json``        ``cse_tile-views``
+top database, GDS, views    ``cse/``                                     ``cse-final``
+==========================  ===========================================  =====================
 
 Each Liberty view is written in an OpenROAD session with only its own
 corner loaded, from constraints without a driving cell on the clock port.

@@ -1,5 +1,5 @@
 Engine top, eleventh pass: the request and grant loop in the logic, runs T and U
-==============================================================================
+================================================================================
 
 This record covers the tile rebuilt on a new machine, two changes to the
 top's RTL for the request and grant loop (commits ``d6ffd81`` and
