@@ -56,9 +56,15 @@ five are open, each in `signoff/pending` with its figure:
 - electrical: 10 pins over the slew limit at SS, worst 359.7 ps on a data
   net (limit 320 ps); the phase gate's test enable (run U: 502.2 ps) is
   no longer among them.
-- drc: 70 M4 spacing markers inside the banks' streamed LEF bodies,
-  between a bank's pin shape and its obstruction; the bank has no GDS in
-  the kit.
+- drc: 70 M4.S.2 markers at the banks' west edges. The kit's bank LEF
+  puts 67 signal pins 24 nm from the end of an M4 supply pin on the same
+  track, and sign-off, which judges the bank's LEF pins since the kit has
+  no GDS of it, counts the rule as one that stock blocks (none of which
+  has this bank) do not break. No wire of the design can move them, so
+  the row is a `tool:` row, and `make check-bank-pin-gaps` stands in: it
+  places every M4.S.2 marker of the top's sign-off run in such a gap and
+  fails on any other. It has run on its test cases in CI, not yet on a
+  sign-off run's markers.
 - record: no row for the top until it passes a whole run.
 
 What is left of the setup misses (record *Engine top, twelfth pass*):
@@ -206,6 +212,7 @@ package).
 | `make checks` | four-state runs and the scan shift simulation of the routed tile |
 | `make lockstep`, `make lockstep-negative` | every test of the top's testbench on the current RTL and on the RTL of commit `dda658c` side by side, outputs and probed registers compared on every cycle; and the same check failing on a fault put in by hand (both in CI) |
 | `make cse-scan-view`, `make scan-shift-top`, `make check-shift-edges`, `make check-vt-share-top` | the engine's chain description from the routed top, its shift simulation and its chain, edge and Vt checks |
+| `make check-bank-pin-gaps` | the stand-in for the top's drc row: every M4.S.2 marker of the top's sign-off run between a signal pin and a supply pin of the kit's bank LEF (`scripts/check_bank_pin_gaps.py`); its negative run is in CI |
 | `make flat-timing`, `make ir-heavy` | flat timing of the engine and the drop at 1.25 times the heavier load; both need the routed top and fail plainly without it, and fail when the sign-off run they read judged another database |
 
 Each flow stage saves a database under `build/` and runs again only when
