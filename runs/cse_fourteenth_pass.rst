@@ -122,3 +122,60 @@ The worst path is logic, not wire: stream 0's hold queue turn
 count, launched 90 ps after its capture clock. The next are the grant
 from stream 0's hold queue owner copy into its look-up data (-67 ps). No
 worst path has a detour. The run went on to detailed routing.
+
+*Detailed route.* The route stage started at the head of the global route
+and was still in its first detailed route when this record was written,
+after about two and a half hours at twelve threads: 29,861 violations
+after the first iteration, 10,856 after the second, 1,008 after the
+eighth, 180 after the sixteenth. Run V's whole route stage, its ECO in
+the flow's mode and second route included, took 58 minutes. For 17
+minutes of that time the continuous-integration run (six threads) and
+for about half an hour run B2's global route and its scratch reading
+(three threads) ran beside it, so part of the time is sharing. Where the router spends its
+iterations was not read. Run Y has no routed database, mode ECO, final
+database, picture or sign-off in this pass: its route was stopped
+when this pass was landed. ``make cse-final`` takes it up again from its global route, whose
+inputs are unchanged.
+
+The bank's drc markers
+----------------------
+
+Run V's sign-off found 70 M4.S.2 markers (horizontal M4 spacing, 40 nm),
+the first three 0.03 to 0.05 um east of bank 4's origin. The kit ships
+the bank as a LEF only, so the top's GDS carries the bank's LEF pins
+(streamed by ``flow/scripts/stream.py``); its obstructions do not reach
+the GDS (a scratch stream of the LEF alone gives only ``M4.PIN`` shapes
+and labels). The LEF puts 67 signal pins on the bank's west edge
+(``x`` 0 to 0.024 um) on the same M4 track as a supply pin that starts at
+``x`` = 0.048 um, a gap of 24 nm against the rule's 40. The earlier
+reading of these markers as pin against obstruction was wrong. The
+markers lie in the kit's macro and no wire of the design can move them,
+while sign-off counts the rule as one that stock blocks do not break
+(no stock block has this bank), so ``signoff/pending`` now gives the row
+as a ``tool:`` row. ``make check-bank-pin-gaps``
+(``scripts/check_bank_pin_gaps.py``) stands in for it: it computes each
+bank's gaps from the LEF and the final DEF, places every M4.S.2 marker
+of the top's sign-off run in one and fails on any other, and ``make
+signoff`` runs it after the top's sign-off. It passes on a case with two
+markers in bank 4's gaps and fails on a case with one marker in the gap
+between tile and bank (``make check-bank-pin-gaps-negative``, in CI). It
+has not yet run on a sign-off run's markers.
+
+What this pass leaves
+---------------------
+
+- The engine is not signed off, and every figure of the top's sign-off is
+  still run V's (``signoff/pending``).
+- Run Y's route stage is to be run again, from its global route, and
+  taken through the mode ECO, the final stage and ``make signoff``. Its
+  global route reads 30 ps worse than run V's in func at SS (-93.1 ps
+  against -63.0 ps), now on logic paths from stream 0's hold queue; the
+  owner-table family that the RTL change was for is no longer among the
+  worst there, but whether the predecoded register pays for the larger
+  band is not settled until the routed database is timed.
+- Which nets of the head register change crowd the 36 um band over tile 2
+  was not read; run B2 only shows that run V's RTL does not.
+- On run Y's tree the stage's clock skew report gives 845.9 ps at SS for
+  the crossbar's ``mig_bus_op[2]`` register, where its latency summary
+  gives 791.5 ps as the latest register arrival; the two were not
+  reconciled and the register was not read.

@@ -101,7 +101,12 @@ channels (commit `039b025`). Run Y, the engine rebuilt by make with both,
 reads -93.1 ps over 308 endpoints in func with sign-off's constraints at
 SS on its global route (7 extra rounds, 876,357 um; run V: -63.0 ps over
 344); its worst paths are logic from stream 0's hold queue turn into the
-ingress count and the grant into the look-up data, with no detour.
+ingress count and the grant into the look-up data, with no detour. Its
+route stage was still in its first detailed route after two and a half
+hours (180 violations after 16 iterations; run V's whole route stage took
+58 minutes) and was stopped when this was landed, so no database with
+the current RTL and floorplan has been routed or signed off. `make
+cse-final` takes it up again from the global route.
 
 Run V's route stage took 3,494 s and its mode ECO 3,225 s; from its
 floorplan to the end of the checks the top took three and a quarter
@@ -179,7 +184,10 @@ checks by `make signoff` at commit `b6f54f6`, the top's sign-off again at
 `5f83ced`; record *Engine top, twelfth pass*); the tile's from its build of the sources unchanged since commit
 `3d84ec9` and its sign-off in the same `make signoff` call. The figures
 of runs W and A (RTL of commit `a00fe9b`, flow of commit `31747d8`) stop
-at the global route and are in the thirteenth pass's record. README and
+at the global route and are in the thirteenth pass's record; those of runs
+X, B2 and Y (RTL of commit `11d87fe`, of `c283950` for B2, floorplan of
+commit `039b025` for Y) stop at the global route too and are in the
+fourteenth pass's record. README and
 records as of the commit that carries them. The run records in `runs/`
 give the reports behind each figure, and
 `runs/runs.csv` has one row per stage of each run.
