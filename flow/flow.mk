@@ -21,7 +21,8 @@ FLOW_SCRIPTS_COMMON := flow/scripts/common.tcl
 flow_inputs_synth = flow/scripts/synth.tcl flow/$(1)/config.tcl $($(1)_RTL)
 flow_inputs_floorplan = $(FLOW_SCRIPTS_COMMON) $($(1)_STAGE_INPUTS) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
 	$(wildcard flow/$(1)/*.tcl) $($(1)_SDC) $(BUILD)/$(1)/1_synth.v
-flow_inputs_pdn = $(FLOW_SCRIPTS_COMMON) $($(1)_STAGE_INPUTS) flow/scripts/pdn.tcl $(wildcard flow/$(1)/*.tcl) $(BUILD)/$(1)/2_floorplan.odb
+flow_inputs_pdn = $(FLOW_SCRIPTS_COMMON) $($(1)_STAGE_INPUTS) flow/scripts/pdn.tcl $(wildcard flow/$(1)/*.tcl) $($(1)_PDN_INPUTS) \
+	$(BUILD)/$(1)/2_floorplan.odb
 flow_inputs_place = $(FLOW_SCRIPTS_COMMON) $($(1)_STAGE_INPUTS) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/report.tcl \
 	flow/scripts/picture.py $(wildcard flow/$(1)/*.tcl) $($(1)_SDC) $(BUILD)/$(1)/3_pdn.odb
 flow_inputs_detail = $(FLOW_SCRIPTS_COMMON) $($(1)_STAGE_INPUTS) flow/scripts/detail.tcl flow/scripts/report.tcl \

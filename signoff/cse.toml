@@ -1,4 +1,4 @@
-include = ["signoff/cse.limits.toml", "signoff/cse.flow.toml"]
+include = ["signoff/cse.limits.toml", "signoff/cse.flow.toml", "signoff/cse.bumps.toml"]
 design = "design.json"
 
 [[macro]]

@@ -1,8 +1,9 @@
 # Bump feed points for sign-off's drop analysis, from the top's power grid
+#
+# The power grid stage sources this file after pdngen: it writes the feed points to the build folder and fails
+# when signoff/cse.bumps.toml holds others, since sign-off's drop analysis would then feed the grid beside its
+# bumps. `make cse-bumps` copies the stage's points into that file.
 
-set config flow/$::env(FLOW_LEVEL)/config.tcl
-source $config
-read_db $::env(FLOW_BUILD)/3_pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -56,7 +57,7 @@ for {set i 0} {$i < $columns} {incr i} {
     }
 }
 
-# Configuration block
+# Sign-off's power sources
 set section {}
 lappend section "# Bump feed points, written by flow/cse/bumps.tcl from the power grid: do not edit"
 lappend section [format "# %d x %d bumps at %.0f um pitch from (%.3f, %.3f) um" $columns $rows $bump_pitch $x0 $y0]
@@ -68,21 +69,17 @@ foreach net {VDD VSS} {
     }
     lappend section "\]"
 }
-lappend section "# End of bump feed points"
+set text "[join $section \n]\n"
 
-set file signoff/cse.flow.toml
-set in [open $file]
-set text [read $in]
-close $in
-set begin [string first "# Bump feed points, written by" $text]
-set end [string first "# End of bump feed points" $text]
-if {$begin >= 0 && $end > $begin} {
-    set text [string replace $text $begin [expr {$end + [string length "# End of bump feed points"]}] \
-        [join $section \n]]
-} else {
-    set text "[string trimright $text]\n\n[join $section \n]\n"
-}
-set out [open $file w]
+set out [open $build_dir/bumps.toml w]
 puts -nonewline $out $text
 close $out
-puts "bump feed points: [llength $points(VDD)] VDD and [llength $points(VSS)] VSS written to $file"
+puts "bump feed points: [llength $points(VDD)] VDD and [llength $points(VSS)] VSS written to $build_dir/bumps.toml"
+
+set committed signoff/cse.bumps.toml
+set in [open $committed]
+set held [read $in]
+close $in
+if {$held ne $text} {
+    error "$committed holds other bump feed points than this grid's ($build_dir/bumps.toml): make cse-bumps"
+}

@@ -25,5 +25,8 @@ cse_STAGE_INPUTS = $(cse_TILE_VIEWS)/cse_tile.lef $(foreach corner,SS TT FF,$(cs
 cse_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(cse_TILE_VIEWS)/cse_tile.lef
 cse_GDS = $(BUILD)/cse_tile/6_final.gds
 
+# The power grid stage checks the bump feed points that sign-off reads (flow/cse/bumps.tcl).
+cse_PDN_INPUTS = signoff/cse.bumps.toml
+
 # The kit ships the bank without GDS, so its LEF body (pins and obstructions) is streamed in its place.
 cse_LEF_ONLY = fakeram_256x128

@@ -2,9 +2,11 @@
 
 .PHONY: cse-bumps cse-scan-view cse-check-scan
 
-# Power sources for sign-off, from the top's grid; the result is committed in signoff/cse.flow.toml.
-cse-bumps: $(BUILD)/cse/3_pdn.odb
-	FLOW_LEVEL=cse FLOW_BUILD=$(BUILD)/cse $(OPENROAD) -no_init -no_splash -exit flow/cse/bumps.tcl
+# Power sources for sign-off: the feed points that the power grid stage wrote, committed in
+# signoff/cse.bumps.toml. The stage fails while that file holds others, after writing its own.
+cse-bumps:
+	$(MAKE) --no-print-directory cse-pdn || [ -f $(BUILD)/cse/bumps.toml ]
+	cp $(BUILD)/cse/bumps.toml signoff/cse.bumps.toml
 
 # The engine's chain description: the top's segments traced from its routed database, each followed by the
 # tile's own chain from the tile's description

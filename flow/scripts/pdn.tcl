@@ -2,6 +2,7 @@
 
 source flow/scripts/common.tcl
 load_stage 2_floorplan
+file delete -force $build_dir/bumps.toml
 
 source flow/$level/pdn.tcl
 pdngen
@@ -13,3 +14,8 @@ foreach net {VDD VSS} {
 }
 
 save_stage 3_pdn
+
+# Bump feed points of a level that has bumps
+if {[file exists flow/$level/bumps.tcl]} {
+    source flow/$level/bumps.tcl
+}
