@@ -48,7 +48,7 @@ module cse_steer (
 
   localparam [23:0] RESET_ROW = {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
 
-  // decoded AND-OR read of a table row (the configuration read)
+  // decoded AND-OR reads of the table
   function [23:0] class_row;
     input [767:0] rows;
     input [4:0]   class_sel;
@@ -57,18 +57,6 @@ module cse_steer (
       class_row = 24'd0;
       for (k = 0; k < 32; k = k + 1)
         class_row = class_row | (rows[24*k +: 24] & {24{class_sel == k[4:0]}});
-    end
-  endfunction
-
-  // AND-OR read of a row with its class select already decoded one-hot (the streams' look-up)
-  function [23:0] class_row_onehot;
-    input [767:0] rows;
-    input [31:0]  class_onehot;
-    integer       k;
-    begin
-      class_row_onehot = 24'd0;
-      for (k = 0; k < 32; k = k + 1)
-        class_row_onehot = class_row_onehot | (rows[24*k +: 24] & {24{class_onehot[k]}});
     end
   endfunction
 
@@ -114,28 +102,17 @@ module cse_steer (
   wire [2:0] lane_waiting;
 
   genvar s;
-  genvar c;
   generate
     for (s = 0; s < 3; s = s + 1) begin : g_stream
       // Head register: the ingress head, one cycle ahead of its look-up, so that the table look-up starts
       // from a register rather than behind the ingress's read pointer and entry select. It moves on whenever
       // the lookup register takes it, and it takes the next ingress event in the same cycle.
-      // The head register also keeps its bucket's class predecoded, bits 4:3 and 7:5 each one-hot, loaded
-      // with the same event, so that one AND2 level stands between the register and the table's AND-OR read.
-      // A full one-hot class (32 wires a stream) crowded the north band's global route.
       reg          head_valid;
       reg [127:0]  head_data;
-      reg [3:0]    head_class_low;
-      reg [7:0]    head_class_high;
       wire [127:0] head_in = head_data;
       wire [7:0]   bucket_in = head_in[7:0];
-      wire [31:0]  head_class;
-      wire [23:0]  row_in = class_row_onehot(table_flat, head_class);
+      wire [23:0]  row_in = class_row(table_flat, bucket_in[7:3]);
       wire [2:0]   owner_in = row_entry(row_in, bucket_in[2:0]);
-
-      for (c = 0; c < 32; c = c + 1) begin : g_class
-        assign head_class[c] = head_class_high[c / 4] & head_class_low[c % 4];
-      end
 
       reg          lookup_valid;
       reg [127:0]  lookup_data;
@@ -217,11 +194,8 @@ module cse_steer (
       end
 
       always @(posedge clk) begin
-        if (head_load) begin
+        if (head_load)
           head_data <= in_data[128*s +: 128];
-          head_class_low <= 4'd1 << in_data[128*s + 3 +: 2];
-          head_class_high <= 8'd1 << in_data[128*s + 5 +: 3];
-        end
       end
 
       // lookup register

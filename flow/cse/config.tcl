@@ -34,14 +34,10 @@ set core_margin 0.54
 set scan_twin_growth {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set tiles 8
 set end_column 16.0
-# At 36 um the north band's global route needed 25 extra rounds over the steering table above tile 2, and
-# cleared them by sending 31 north-band nets down the channels beside tile 2 and back (run X, up to 330 um of
-# guide each, the worst a 635 ps hop). The extra 6 um keep the outline's length: with the channel at about
-# 4.7 um the ratio is 4.8:1.
-set north_band 42.0
+set north_band 36.0
 set south_band 16.0
 set bank_gap 1.0
-set aspect_ratio 4.8
+set aspect_ratio 5.0
 set channel_min 2.0
 set channel_max 12.0
 set tap_distance 25
