@@ -4,12 +4,17 @@
 # clock-to-output at SS is about 105 ps with derate, its setup about 40 ps, and the wire across the
 # channel about 40 ps. With up to 30 ps between the top's clock and the tile's mean arrival, an input from
 # a hop register arrives by 175 ps and an output must arrive 110 ps ahead of the edge: we give both 250 ps.
-# Bank read data come 218 ps after the bank's edge, 240 ps with the 10% derate of its typical-only model,
-# plus about 10 um of wire, so 250 ps. The bank is clocked ahead of the tile's registers, up to about 45 ps,
-# which leaves at least 150 ps before its data change (0.9 x 218 ps less the lead). Bank setup is 50 ps,
-# 55 ps derated, and with that lead and the wire it needs 150 ps. Bank hold is 55 ps derated, and the
-# tile holds it alone, with no credit for the lead until the top's tree is built. Scan ports get 40% of the
-# period outside.
+# The top clocks each bank from the net that drives its tile's clock pin, so the bank's edge leads the
+# tile's registers by the tile's own insertion delay, 206 to 237 ps at SS (mean about 223 ps) and less at
+# the faster corners. Bank read data come 218 ps after the bank's edge, 240 ps with the 10% late derate of
+# its typical-only model, plus about 10 um of wire: 250 ps covers them at every corner. They can change
+# 0.9 x 218 = 196 ps after the bank's edge, which is 27 ps before the mean register's edge at SS. With
+# about 18 ps for the spread of the tile's tree and the difference between the tile alone and flat timing,
+# the earliest change is 45 ps before the edge, and the tile's read path must hold against that. Bank
+# setup is 55 ps derated, so address and data must arrive 55 ps plus 10 um of wire before the bank's
+# edge, which comes 223 ps (mean at SS) before the tile's: 300 ps with about 12 ps for the tree's late
+# derate. Bank hold is 55 ps derated, and the tile holds it alone, with no credit for the lead. Scan
+# ports get 40% of the period outside.
 
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
@@ -77,8 +82,8 @@ set_output_delay {*}$outside -min -30 [get_ports {act_valid act_data[*]}]
 
 # East edge: bank port
 set_input_delay {*}$outside -max 250 [get_ports {bank_rdata[*]}]
-set_input_delay {*}$outside -min 150 [get_ports {bank_rdata[*]}]
-set_output_delay {*}$outside -max 150 [get_ports {bank_ce bank_we bank_addr[*] bank_wdata[*]}]
+set_input_delay {*}$outside -min -45 [get_ports {bank_rdata[*]}]
+set_output_delay {*}$outside -max 300 [get_ports {bank_ce bank_we bank_addr[*] bank_wdata[*]}]
 set_output_delay {*}$outside -min -55 [get_ports {bank_ce bank_we bank_addr[*] bank_wdata[*]}]
 
 # Scan
