@@ -5,7 +5,8 @@
 // held. MIG_CMD and OWNER accesses go to the core by a second handshake
 // and stretch the transfer until the answer, held by the core, arrives.
 // Migration done comes back by a third handshake; single bits cross
-// through cse_sync.
+// through cse_sync. After an APB reset a fourth handshake waits until the
+// core's command port is idle before any transfer is answered.
 module cse_apb (
   input  wire        pclk,
   input  wire        presetn,
@@ -71,15 +72,18 @@ module cse_apb (
   // core status and handshake returns
   reg  cfg_req;
   reg  cmd_req;
+  reg  flush_req;
   reg  done_ack;
   wire core_ready_sync;
   wire mig_active_sync;
   wire cfg_valid_sync;
   wire cfg_ack_sync;
   wire cmd_ack_sync;
+  wire flush_ack_sync;
   wire done_req_sync;
   reg  cfg_ack;
   reg  cmd_ack;
+  reg  flush_ack;
   reg  done_req;
 
   cse_sync u_sync_ready (
@@ -110,6 +114,12 @@ module cse_apb (
     .clk (pclk),
     .d   (cmd_ack),
     .q   (cmd_ack_sync)
+  );
+
+  cse_sync u_sync_flush_ack (
+    .clk (pclk),
+    .d   (flush_ack),
+    .q   (flush_ack_sync)
   );
 
   cse_sync u_sync_done_req (
@@ -217,6 +227,7 @@ module cse_apb (
   localparam [1:0] T_IDLE = 2'd0;
   localparam [1:0] T_CMD_START = 2'd1;
   localparam [1:0] T_CMD_WAIT = 2'd2;
+  localparam [1:0] T_FLUSH = 2'd3;
 
   reg [1:0] transfer;
   reg       cmd_hold_read;
@@ -247,17 +258,25 @@ module cse_apb (
     endcase
   end
 
+  // A reset can withdraw a command that the core has already started. The
+  // flush handshake ends only once the core has finished it, so no transfer
+  // is answered before busy shows what that command did, and the command
+  // fields stay put while the core may still load them. The bus drops psel
+  // two cycles before the synchronised reset acts, and the next transfer can
+  // be in its access phase by then: a transfer whose psel has gone is given
+  // up at once, and an answer already raised for it is taken back.
   always @(posedge pclk) begin
     if (!apb_rst_n) begin
-      transfer <= T_IDLE;
+      transfer <= T_FLUSH;
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= 32'd0;
       cmd_req <= 1'b0;
+      flush_req <= 1'b1;
     end else begin
       case (transfer)
         T_IDLE: begin
-          if (access_end) begin
+          if (access_end | (pready & ~psel_q)) begin
             pready <= 1'b0;
             pslverr <= 1'b0;
             prdata <= 32'd0;
@@ -274,13 +293,26 @@ module cse_apb (
           end
         end
         T_CMD_START: begin
-          if (!cmd_ack_sync) begin
+          if (!psel_q) begin
+            flush_req <= 1'b1;
+            transfer <= T_FLUSH;
+          end else if (!cmd_ack_sync) begin
             cmd_req <= 1'b1;
             transfer <= T_CMD_WAIT;
           end
         end
+        T_FLUSH: begin
+          if (flush_ack_sync)
+            flush_req <= 1'b0;
+          else if (!flush_req)
+            transfer <= T_IDLE;
+        end
         default: begin
-          if (cmd_ack_sync) begin
+          if (!psel_q) begin
+            cmd_req <= 1'b0;
+            flush_req <= 1'b1;
+            transfer <= T_FLUSH;
+          end else if (cmd_ack_sync) begin
             cmd_req <= 1'b0;
             transfer <= T_IDLE;
             pready <= 1'b1;
@@ -311,10 +343,10 @@ module cse_apb (
   // MIG_STATUS and done handshake
   always @(posedge pclk) begin
     if (!apb_rst_n) begin
-      mig_busy <= 1'b0;
+      mig_busy <= mig_active_sync;
       mig_done_flag <= 1'b0;
       mig_refused_flag <= 1'b0;
-      mig_active_seen <= 1'b0;
+      mig_active_seen <= mig_active_sync;
       done_ack <= 1'b0;
     end else begin
       done_ack <= done_req_sync;
@@ -436,7 +468,11 @@ module cse_apb (
   end
 
   // command endpoint
+  // A command whose request falls before its answer was withdrawn by an APB
+  // reset. Its answer raises no acknowledge, which the next request would
+  // otherwise take for its own.
   reg cmd_issued;
+  reg cmd_withdrawn;
 
   assign cmd_start = rst_n & cmd_req_sync & ~cmd_ack & ~cmd_issued;
   assign cmd_read = cmd_hold_read;
@@ -447,17 +483,35 @@ module cse_apb (
     if (!rst_n) begin
       cmd_ack <= cmd_ack & cmd_req_sync;
       cmd_issued <= 1'b0;
+      cmd_withdrawn <= 1'b0;
     end else begin
       if (cmd_start)
         cmd_issued <= 1'b1;
       else if (cmd_answer)
         cmd_issued <= 1'b0;
-      if (cmd_answer)
+      if (cmd_start | cmd_answer)
+        cmd_withdrawn <= 1'b0;
+      else if (cmd_issued & ~cmd_req_sync)
+        cmd_withdrawn <= 1'b1;
+      if (cmd_answer & cmd_req_sync & ~cmd_withdrawn)
         cmd_ack <= 1'b1;
       else if (!cmd_req_sync)
         cmd_ack <= 1'b0;
     end
   end
+
+  // flush acknowledge, raised once no command is requested, running or
+  // acknowledged
+  wire flush_req_sync;
+
+  cse_sync u_sync_flush_req (
+    .clk (clk),
+    .d   (flush_req),
+    .q   (flush_req_sync)
+  );
+
+  always @(posedge clk)
+    flush_ack <= flush_req_sync & (flush_ack | (~cmd_req_sync & ~cmd_issued & ~cmd_ack));
 
   // answer, held while cmd_ack is high and kept across a core reset
   wire rsp_clk;

@@ -147,7 +147,7 @@ module cse_migrate (
   reg [2:0]   target_tile;
 
   wire idle = (state == S_IDLE);
-  wire busy = ~idle | done_pending;
+  wire busy = ~idle | mig_done | done_pending;
 
   wire cmd_clk;
 

@@ -1,6 +1,7 @@
 // Merge and update stages of the update tile.
-// Stage 1 holds the issued operation with its event-only sums while the
-// context is merged and the first half of the update runs. Stage 2 holds the
+// Stage 1 holds the issued operation with its event-only sums and the
+// configuration it uses while the context is merged and the first half of
+// the update runs. Stage 2 holds the
 // merged context while the second half forms the new context and the action.
 // Context writes take their new context from the operation itself.
 module cse_tile_update (
@@ -42,6 +43,12 @@ module cse_tile_update (
     reg  [23:0]  stage1_psn_plus_one;
     reg  [15:0]  stage1_now_plus_rto;
     reg  [16:0]  stage1_window_less_count;
+    reg  [15:0]  stage1_rto;
+    reg  [11:0]  stage1_rate_ai;
+    reg  [11:0]  stage1_rate_min;
+    reg  [11:0]  stage1_rate_max;
+    reg  [2:0]   stage1_retry_max;
+    reg  [15:0]  stage1_window;
     reg          stage2_valid;
     wire         stage1_gclk;
     wire         stage2_gclk;
@@ -93,6 +100,8 @@ module cse_tile_update (
     );
 
     // kind 3 is taken as an ACK
+    // The configuration is taken once here, since a write can change the tile's input register between the
+    // two update cycles.
     always @(posedge stage1_gclk) begin
         stage1_rx <= !stage0_op[2] && !stage0_op[1] && !stage0_op[0];
         stage1_ack <= ack_stream && kind[1] == kind[0];
@@ -106,6 +115,12 @@ module cse_tile_update (
         stage1_psn_plus_one <= stage0_data[39:16] + 24'd1;
         stage1_now_plus_rto <= stage0_data[71:56] + cfg_rto;
         stage1_window_less_count <= {1'b0, cfg_window} - {1'b0, stage0_data[55:40]};
+        stage1_rto <= cfg_rto;
+        stage1_rate_ai <= cfg_rate_ai;
+        stage1_rate_min <= cfg_rate_min;
+        stage1_rate_max <= cfg_rate_max;
+        stage1_retry_max <= cfg_retry_max;
+        stage1_window <= cfg_window;
     end
 
     assign stage1_event = stage1_valid && !stage1_read && !stage1_write;
@@ -167,12 +182,12 @@ module cse_tile_update (
         .event_now         (stage1_now),
         .now_plus_rto      (stage1_now_plus_rto),
         .window_less_count (stage1_window_less_count),
-        .cfg_rto           (cfg_rto),
-        .cfg_rate_ai       (cfg_rate_ai),
-        .cfg_rate_min      (cfg_rate_min),
-        .cfg_rate_max      (cfg_rate_max),
-        .cfg_retry_max     (cfg_retry_max),
-        .cfg_window        (cfg_window),
+        .cfg_rto           (stage1_rto),
+        .cfg_rate_ai       (stage1_rate_ai),
+        .cfg_rate_min      (stage1_rate_min),
+        .cfg_rate_max      (stage1_rate_max),
+        .cfg_retry_max     (stage1_retry_max),
+        .cfg_window        (stage1_window),
         .merged_una        (merged_context[71:48]),
         .merged_nxt        (merged_context[95:72]),
         .merged_rate       (merged_context[107:96]),

@@ -160,20 +160,22 @@ signoff-current-negative:
 # Lock-step comparison of the RTL against an earlier commit's (scripts/lockstep/lockstep.py): every test of the
 # top's testbench drives both engines, whose outputs and probed internal signals must agree on every cycle. The
 # reference is the last commit before the crossbar's requests became registered one-hot masks; the probes say
-# that the masks equal the earlier decode of valid and tile. It reads the reference RTL from git.
+# that the masks equal the earlier decode of valid and tile. It reads the reference RTL from git, and applies
+# to it the fault mends made since (tests/cases/lockstep_fixes.patch), which change what the engine does.
 LOCKSTEP_REF ?= dda658c
+LOCKSTEP_PATCH ?= tests/cases/lockstep_fixes.patch
 LOCKSTEP_PROBES ?= tests/cases/lockstep_probes.txt
 LOCKSTEP_JOBS ?= 4
 .PHONY: lockstep lockstep-negative
 lockstep: $(CHECKS_CELLS)
-	python3 scripts/lockstep/lockstep.py --ref $(LOCKSTEP_REF) --out $(CHECKS_BUILD)/lockstep --cells $(CHECKS_CELLS) \
+	python3 scripts/lockstep/lockstep.py --ref $(LOCKSTEP_REF) --ref-patch $(LOCKSTEP_PATCH) --out $(CHECKS_BUILD)/lockstep --cells $(CHECKS_CELLS) \
 	    --probes $(LOCKSTEP_PROBES) -j $(LOCKSTEP_JOBS)
 
 # With a fault put in the migration controller's mask by hand (tests/cases/lockstep_fault.json, applied to a copy),
 # the migration test must fail on probe 0.
 lockstep-negative: $(CHECKS_CELLS)
 	@mkdir -p $(CHECKS_BUILD)/lockstep-negative
-	@if python3 scripts/lockstep/lockstep.py --ref $(LOCKSTEP_REF) --out $(CHECKS_BUILD)/lockstep-negative \
+	@if python3 scripts/lockstep/lockstep.py --ref $(LOCKSTEP_REF) --ref-patch $(LOCKSTEP_PATCH) --out $(CHECKS_BUILD)/lockstep-negative \
 	    --cells $(CHECKS_CELLS) --probes $(LOCKSTEP_PROBES) --test migrate_load -j 1 \
 	    --fault tests/cases/lockstep_fault.json > $(CHECKS_BUILD)/lockstep-negative/run.log 2>&1; then \
 	    cat $(CHECKS_BUILD)/lockstep-negative/run.log; echo "lockstep passed a controller with a fault put in"; exit 1; \

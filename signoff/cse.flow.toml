@@ -51,7 +51,7 @@ reason = "registers are word aligned, and no register field lies above bit 15"
 [[crossing]]
 scheme = "synchroniser"
 from = ["cfg_valid_reg", "engine_ready_reg", "mig_active_reg", "u_apb.cfg_ack_reg", "u_apb.cfg_req_reg", "u_apb.cmd_ack_reg",
-    "u_apb.cmd_req_reg", "u_apb.done_ack_reg", "u_apb.done_req_reg"]
+    "u_apb.cmd_req_reg", "u_apb.done_ack_reg", "u_apb.done_req_reg", "u_apb.flush_ack_reg", "u_apb.flush_req_reg"]
 reason = "handshake requests and acknowledges and status bits, each into a two-flop cse_sync"
 
 [[crossing]]

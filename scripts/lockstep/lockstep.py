@@ -12,7 +12,10 @@ and so must each pair of internal expressions in the probe file. A run passes on
 The reference RTL comes from git (``git show REF:FILE``, the file list of the reference commit's design.json),
 so the check needs the repository's history. Tests are the testbench's own (design.json, bench plusargs).
 
-    lockstep.py --ref COMMIT --out DIR [--probes FILE] [--fault FILE] [--test NAME ...] [-j N]
+    lockstep.py --ref COMMIT --out DIR [--ref-patch FILE] [--probes FILE] [--fault FILE] [--test NAME ...] [-j N]
+
+--ref-patch names a unified diff (paths as in the repository, one level of prefix) that is applied to the
+reference RTL before the run, for changes of behaviour that both sides must carry.
 
 --fault names a JSON file (file, from, to) that changes one of the work tree's RTL files in a copy, for the
 check's negative run; the text 'from' must stand exactly once in the file.
@@ -25,6 +28,7 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -41,6 +45,24 @@ def git_show(ref, path):
     if result.returncode != 0:
         fail(f"git show {ref}:{path}: {result.stderr.strip()}")
     return result.stdout
+
+
+def patched(texts, patch):
+    """The reference texts with a unified diff applied by patch(1); any hunk that does not apply fails."""
+    with tempfile.TemporaryDirectory() as tree:
+        for path, text in texts.items():
+            os.makedirs(os.path.join(tree, os.path.dirname(path)), exist_ok=True)
+            with open(os.path.join(tree, path), 'w') as handle:
+                handle.write(text)
+        result = subprocess.run(['patch', '-p1', '--batch', '--forward', '--no-backup-if-mismatch', '-d', tree,
+                                 '-i', os.path.abspath(patch)], capture_output=True, text=True)
+        if result.returncode != 0:
+            fail(f"{patch} does not apply to the reference: {(result.stdout + result.stderr).strip()}")
+        changed = {}
+        for path in texts:
+            with open(os.path.join(tree, path)) as handle:
+                changed[path] = handle.read()
+        return changed
 
 
 def top_ports(text, name):
@@ -128,6 +150,7 @@ def main():
     parser.add_argument('--ref', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--cells', required=True, help='simulation models of the kit cells')
+    parser.add_argument('--ref-patch')
     parser.add_argument('--probes')
     parser.add_argument('--fault')
     parser.add_argument('--test', action='append', default=[])
@@ -140,6 +163,8 @@ def main():
 
     # reference RTL, every module renamed
     ref_texts = {path: git_show(args.ref, path) for path in ref_design['files']}
+    if args.ref_patch:
+        ref_texts = patched(ref_texts, args.ref_patch)
     ref_names = set()
     for text in ref_texts.values():
         ref_names.update(re.findall(r'^\s*module\s+(\w+)', text, re.M))
