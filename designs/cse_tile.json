@@ -46,7 +46,8 @@
       "+test=drain",
       "+test=reset",
       "+test=starve",
-      "+test=random"
+      "+test=random",
+      "+test=config_change"
     ]
   },
   "spec": "doc/interface.rst",

@@ -35,6 +35,8 @@ DIR_CREDIT_DELAY = 7
 DIR_MEASURE_START = 8
 DIR_MEASURE_STOP = 9
 DIR_CREDIT_RANDOM = 10
+DIR_CONFIG = 11
+DIR_CONFIG_AT = 12
 
 # Engine bench script commands
 CMD_APB_WRITE = 0x01
@@ -56,6 +58,11 @@ CMD_FLOW_STOP = 0x10
 CMD_TEST_MODE = 0x11
 CMD_SHARE_START = 0x12
 CMD_SHARE_STOP = 0x13
+CMD_APB_CUT = 0x14
+CMD_MIGRATE_CHECK = 0x15
+CMD_CUT_STATUS = 0x16
+CMD_CUT_OUTCOME = 0x17
+CMD_APB_STRETCH = 0x18
 CMD_END = 0xFF
 
 READY_HIGH = 0
@@ -211,7 +218,7 @@ class TileRun:
         word = self.traffic.event(op, self.tile.bank[address], conn_id, self.tag())
         _, action = self.tile.operate(op, 0, word)
         self.ops.append((self.gap(full_rate), self.phase, op, self.rng.randrange(256), word))
-        self.expected.append((address, self.phase, action))
+        self.expected.append((address, self.phase, action, 0))
 
     def context_write(self, address, full_rate=False):
         ctx = random_context(self.rng)
@@ -222,7 +229,43 @@ class TileRun:
         _, word = self.tile.operate(m.OP_CTX_READ, address, 0)
         junk = self.rng.randrange(1 << 128)
         self.ops.append((self.gap(full_rate), self.phase, m.OP_CTX_READ, address, junk))
-        self.copies.append((self.phase, word))
+        self.copies.append((self.phase, word, 0))
+
+    def config_now(self, cfg):
+        self.tile.cfg = cfg.copy()
+        self.directive(DIR_CONFIG, pack_config(cfg))
+
+    def config_change(self, ctx, op, word, new, offset, parity, gap=4):
+        """One event while the configuration inputs change to new.
+
+        The inputs change offset cycles after the event is driven, in a cycle of
+        the given parity. The context is written first, and read back after the
+        event, so that both the action and the context are checked against the
+        old and the new configuration.
+        """
+        address = m.address_of(word & 0x7FF)
+        self.tile.operate(m.OP_CTX_WRITE, address, ctx.word())
+        self.ops.append((0, self.phase, m.OP_CTX_WRITE, address, ctx.word()))
+        self.directive(DIR_IDLE)
+        value = pack_config(new) | (offset & 0xFF) << 72 | parity << 80
+        self.directive(DIR_CONFIG_AT, value)
+        old_ctx, old_action = m.process(ctx, op, word, self.tile.cfg)
+        new_ctx, new_action = m.process(ctx, op, word, new)
+        self.ops.append((gap, self.phase, op, self.rng.randrange(256), word))
+        self.directive(DIR_IDLE)
+        junk = self.rng.randrange(1 << 128)
+        self.ops.append((0, self.phase, m.OP_CTX_READ, address, junk))
+        self.directive(DIR_IDLE)
+        if old_action == new_action and old_ctx.word() == new_ctx.word():
+            self.expected.append((address, self.phase, old_action, 0))
+            self.copies.append((self.phase, old_ctx.word(), 0))
+        else:
+            self.expected.append((address, self.phase, old_action, 1))
+            self.expected.append((address, self.phase, new_action, 0))
+            self.copies.append((self.phase, old_ctx.word(), 1))
+            self.copies.append((self.phase, new_ctx.word(), 0))
+        self.tile.cfg = new.copy()
+        self.tile.bank[address] = new_ctx
 
     def directive(self, code, value=0):
         self.ops.append((0, self.phase, OP_DIRECTIVE, code, value))
@@ -245,8 +288,8 @@ class TileRun:
         with open(base + ".exp.hex", "w") as handle:
             header(handle, "expected actions of tile run %s, by context address" % self.name)
             for i in order:
-                address, phase, action = self.expected[i]
-                handle.write("%032x\n" % (phase << 120 | address << 100 | action))
+                address, phase, action, first_of_pair = self.expected[i]
+                handle.write("%032x\n" % (first_of_pair << 126 | phase << 120 | address << 100 | action))
             handle.write("%032x\n" % (1 << 127))
         with open(base + ".cfg.hex", "w") as handle:
             header(handle, "configuration inputs of tile run %s, marker in the last word" % self.name)
@@ -254,9 +297,15 @@ class TileRun:
                 handle.write("%08x\n" % value)
         with open(base + ".copy.hex", "w") as handle:
             header(handle, "expected context reads of tile run %s" % self.name)
-            for phase, word in self.copies:
-                handle.write("%034x\n" % (phase << 132 | word))
+            for phase, word, first_of_pair in self.copies:
+                handle.write("%034x\n" % (phase << 132 | first_of_pair << 131 | word))
             handle.write("%034x\n" % (0xF << 132))
+
+
+def pack_config(cfg):
+    """Configuration inputs as the tile bench's configuration directives carry them."""
+    return (cfg.rto | cfg.rate_ai << 16 | cfg.rate_min << 28 | cfg.rate_max << 40 | cfg.retry_max << 52
+            | cfg.window << 56)
 
 
 TILE_CFG = m.Config(rto=0x0123, rate_ai=0x021, rate_min=0x030, rate_max=0xF00, retry_max=4, window=0x200)
@@ -401,6 +450,62 @@ def tile_runs(seed):
                 run.context_read(run.rng.randrange(64), full_rate=True)
     runs.append(run)
 
+    # configuration inputs changed at every cycle around an event's issue, in both slots;
+    # the event may use the old or the new configuration, but one of them for all fields
+    run = TileRun("config_change", seed + 8, m.Config())
+    run.directive(DIR_CREDIT_DELAY, 1)
+
+    def window_used(used, count):
+        def make(conn_id, tag):
+            ctx = random_context(run.rng)
+            ctx.tx_nxt = (ctx.tx_una + used) % m.PSN_MOD
+            word = m.make_event(conn_id, 0, run.rng.randrange(m.PSN_MOD), count, run.traffic.tick(), tag)
+            return ctx, m.OP_DOORBELL, word
+        return make
+
+    def rate_kept(rate):
+        def make(conn_id, tag):
+            ctx = random_context(run.rng)
+            ctx.tx_nxt = (ctx.tx_una + run.rng.randint(0, 0x40)) % m.PSN_MOD
+            ctx.rate = rate
+            count = run.rng.randint(1, 8)
+            word = m.make_event(conn_id, 0, run.rng.randrange(m.PSN_MOD), count, run.traffic.tick(), tag)
+            return ctx, m.OP_DOORBELL, word
+        return make
+
+    def nak_halved(rate):
+        def make(conn_id, tag):
+            ctx = random_context(run.rng)
+            ctx.tx_nxt = (ctx.tx_una + 0x20) % m.PSN_MOD
+            ctx.rate = rate
+            ctx.retries = 0
+            word = m.make_event(conn_id, m.KIND_NAK, ctx.tx_una + 5, 0, run.traffic.tick(), tag)
+            return ctx, m.OP_ACK, word
+        return make
+
+    def any_event(conn_id, tag):
+        ctx = random_context(run.rng)
+        op = run.rng.choice((m.OP_RX, m.OP_ACK, m.OP_ACK, m.OP_DOORBELL))
+        return ctx, op, run.traffic.event(op, ctx, conn_id, tag)
+
+    changes = [
+        (m.Config(window=0x0040), m.Config(window=0xF000), window_used(0x40, 6)),
+        (m.Config(window=0x0044), m.Config(window=0xF000), window_used(0x40, 6)),
+        (m.Config(window=0xF000), m.Config(window=0x0040), window_used(0x40, 6)),
+        (m.Config(rate_max=0xD00), m.Config(rate_max=0xEDF), rate_kept(0xDE6)),
+        (m.Config(rate_min=0x030), m.Config(rate_min=0x010), nak_halved(0x036)),
+        (TILE_CFG, TILE_CFG_WIDE, any_event),
+        (TILE_CFG_NARROW, TILE_CFG, any_event),
+    ]
+    for old, new, make in changes:
+        for offset in range(-4, 9):
+            for parity in (0, 1):
+                conn_id = (run.rng.randrange(256) << 3) | run.rng.randrange(8)
+                ctx, op, word = make(conn_id, run.tag())
+                run.config_now(old)
+                run.config_change(ctx, op, word, new, offset, parity)
+    runs.append(run)
+
     # random operations, random gaps and credit delays
     run = TileRun("random", seed + 7, TILE_CFG_WIDE)
     run.directive(DIR_CREDIT_RANDOM, 50)
@@ -496,6 +601,39 @@ class EngineRun:
             self.read_class(bucket)
             self.clear_uncertain = True
         return other
+
+    def apb_cut(self, write, addr, data, delay, cycles):
+        """A transfer cut short by an APB reset that falls delay clk cycles into it.
+
+        The reset lasts the given number of APB clock cycles, and the next
+        command's transfer starts in the first cycle after it.
+        """
+        self.engine.apb_reset()
+        self.cmd(CMD_APB_CUT, addr | write << 12, data, delay | cycles << 16)
+
+    def command_fields(self, bucket, target):
+        old = self.engine.owner[bucket]
+        partner = self.engine.partner(bucket, target) if old != target else bucket
+        return bucket | target << 8 | old << 11 | partner << 16
+
+    def migrate_check(self, bucket, target, bound=3000):
+        """A command that may be refused; the bench moves the bucket to the target either way."""
+        self.cmd(CMD_MIGRATE_CHECK, self.command_fields(bucket, target), bound)
+        self.engine.migrate(bucket, target)
+
+    def cut_command(self, bucket, target, delay, cycles, polls, release=None, bound=3000):
+        """A MIG_CMD cut short, MIG_STATUS read in the first cycle after the reset.
+
+        Whether the command took effect is free, but MIG_STATUS and OWNER must
+        agree on it. release (a mask of action streams) is made ready after the
+        polls. The bench moves the bucket back to its owner.
+        """
+        fields = self.command_fields(bucket, target)
+        self.apb_cut(1, APB_MIG_CMD, target << 8 | bucket, delay, cycles)
+        self.cmd(CMD_CUT_STATUS, fields, polls)
+        if release:
+            self.cmd(CMD_READY, release, READY_HIGH)
+        self.cmd(CMD_CUT_OUTCOME, fields, bound)
 
     def read_class(self, bucket):
         for b in range(bucket & 0xF8, (bucket & 0xF8) + 8):
@@ -627,6 +765,78 @@ def buckets_by_tile(engine):
     for b in range(256):
         table[engine.owner[b]].append(b)
     return table
+
+
+def apb_cut_sweep(run, delays, lengths, turn=0):
+    """APB resets that cut a MIG_CMD or OWNER handshake short, one sweep point per delay.
+
+    Each point pairs a cut-short transfer with the transfer in the first cycle
+    after the reset, which must get its own answer: an OWNER read the owner of
+    its own bucket, an accepted MIG_CMD the move of its own bucket, and a
+    MIG_STATUS read whether the cut-short command took effect. Consecutive
+    points take the five pairings and the reset lengths in turn.
+    """
+    owner = run.engine.owner
+    for index, delay in enumerate(delays):
+        cycles = lengths[index % len(lengths)]
+        pairing = (index + turn) % 5
+        first = run.rng.randrange(256)
+        if pairing == 4:
+            target = run.rng.choice([t for t in range(8) if t != owner[first]])
+            run.cut_command(first, target, delay, cycles, polls=2)
+            continue
+        if pairing in (0, 2):
+            # the target already owns the bucket, so the command moves nothing
+            run.apb_cut(1, APB_MIG_CMD, owner[first] << 8 | first, delay, cycles)
+        else:
+            run.apb_cut(0, APB_OWNER + 4 * first, 0, delay, cycles)
+        second = run.rng.choice([b for b in range(256) if owner[b] != owner[first]])
+        if pairing in (1, 2):
+            run.apb_read(APB_OWNER + 4 * second, owner[second])
+        else:
+            run.migrate_check(second, run.rng.choice([t for t in range(8) if t != owner[second]]))
+
+
+def held_cut_sweep(run, delays, lengths):
+    """MIG_CMDs cut short by an APB reset while the old owner's action stream is held.
+
+    The old tile owes actions, so a migration that the command started waits in
+    its drain, and MIG_STATUS is read in the first cycle after the reset.
+    """
+    for index, delay in enumerate(delays):
+        owner = run.engine.owner
+        bucket = run.rng.randrange(256)
+        old = owner[bucket]
+        target = run.rng.choice([t for t in range(8) if t != old])
+        others = [b for b in range(256) if owner[b] == old and b != bucket]
+        run.cmd(CMD_READY, 1 << (old >> 2), READY_LOW)
+        run.go()
+        run.traffic_phase(2, lambda s: run.rng.choice(conns_on(s, run.epoch, others)), lambda: 0)
+        run.cmd(CMD_WAIT_DRIVERS)
+        run.cmd(CMD_WAIT, 0, 40)
+        run.cut_command(bucket, target, delay, lengths[index % len(lengths)], polls=4, release=3)
+        run.idle()
+
+
+def migrate_end_sweep(run, waits, stretches):
+    """A second MIG_CMD, for another class, sent so that it reaches the migration
+    controller around the end of the first migration.
+
+    The APB clock's low phase is stretched between the two commands, which moves
+    the second one against the first migration's end in steps below one APB cycle.
+    """
+    for wait in waits:
+        for stretch in stretches:
+            owner = run.engine.owner
+            first = run.rng.randrange(256)
+            first_target = run.rng.choice([t for t in range(8) if t != owner[first]])
+            second = run.rng.choice([b for b in range(256) if b >> 3 != first >> 3])
+            second_target = run.rng.choice([t for t in range(8) if t != owner[second]])
+            run.engine.migrate(first, first_target)
+            run.cmd(CMD_MIGRATE, first, first_target, 0)
+            run.cmd(CMD_APB_STRETCH, 0, stretch)
+            run.cmd(CMD_WAIT, 0, wait)
+            run.migrate_check(second, second_target)
 
 
 ENGINE_CFG = dict(rto=0x0321, rate_ai=0x044, rate_min=0x020, rate_max=0xE00, retry_max=3, window=0x0300)
@@ -860,6 +1070,10 @@ def engine_runs(seed):
         run.clear_uncertain = True
         run.cmd(CMD_READY, 3, READY_HIGH)
         run.idle()
+
+    # a second command, for another class, reaching the controller as the previous migration
+    # ends: it is refused, or accepted with its bucket moved by the time busy reads 0
+    migrate_end_sweep(run, (155, 165), range(0, 10000, 1000))
     run.probe([bucket, run.engine.partner(bucket, 3 if run.engine.owner[bucket] == 5 else 5)])
     runs.append(run)
 
@@ -950,6 +1164,17 @@ def engine_runs(seed):
     run.go()
     run.traffic_phase(500, lambda s: run.rng.choice(conns_on(s, run.epoch, list(range(256)))), gap_random(run.rng))
     run.idle()
+
+    # APB resets that cut a MIG_CMD or OWNER handshake short, each followed by a transfer in
+    # the first cycle after the reset: with the old owner's action stream held, so that a
+    # command that took effect waits in its drain, then at every point of the handshake
+    assert run.engine.cfg == m.Config()
+    run.cmd(CMD_READY, 3, READY_HIGH)
+    held_cut_sweep(run, range(4, 37, 3), (2, 3, 4, 1))
+    apb_cut_sweep(run, range(4, 88, 4), (2, 3))
+
+    # one-cycle resets while the cut-short transfer's answer is on its way to the APB side
+    apb_cut_sweep(run, range(34, 60, 2), (1,))
     runs.append(run)
 
     # credit loop to the end tiles: one tile alone must take one event every two cycles
@@ -1083,6 +1308,14 @@ def engine_runs(seed):
     run.go()
     run.traffic_phase(200, lambda s: run.rng.choice(conns_on(s, run.epoch, everyone)), gap_random(run.rng))
     run.idle()
+
+    # APB resets in test mode that cut a MIG_CMD or OWNER handshake short, at every cycle of it
+    run.test_mode(1, 30)
+    run.start()
+    run.cmd(CMD_READY, 3, READY_HIGH)
+    apb_cut_sweep(run, range(1, 16), (2, 3))
+    apb_cut_sweep(run, range(1, 16), (3, 2), turn=2)
+    apb_cut_sweep(run, range(1, 16), (1,))
     runs.append(run)
     return runs
 

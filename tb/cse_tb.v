@@ -174,6 +174,11 @@ module cse_tb;
   localparam CMD_TEST_MODE = 8'h11;
   localparam CMD_SHARE_START = 8'h12;
   localparam CMD_SHARE_STOP = 8'h13;
+  localparam CMD_APB_CUT = 8'h14;
+  localparam CMD_MIGRATE_CHECK = 8'h15;
+  localparam CMD_CUT_STATUS = 8'h16;
+  localparam CMD_CUT_OUTCOME = 8'h17;
+  localparam CMD_APB_STRETCH = 8'h18;
   localparam CMD_END = 8'hFF;
 
   // clocks and run selection
@@ -189,10 +194,24 @@ module cse_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // 100 MHz configuration clock, slightly off so that it drifts against clk
+  // 100 MHz configuration clock, slightly off so that it drifts against clk;
+  // a stretch lengthens one low phase, so that a sweep can move the APB
+  // clock's edges against clk in steps shorter than its period
+  real apb_stretch_ns = 0.0;
+  integer apb_pclk_falls = 0;
+
   initial begin
     #3.3;
-    forever #5.02 apb_pclk = ~apb_pclk;
+    forever begin
+      #5.02 apb_pclk = ~apb_pclk;
+      if (!apb_pclk) begin
+        apb_pclk_falls = apb_pclk_falls + 1;
+        if (apb_stretch_ns > 0.0) begin
+          #(apb_stretch_ns);
+          apb_stretch_ns = 0.0;
+        end
+      end
+    end
   end
 
   // device under test
@@ -476,10 +495,11 @@ module cse_tb;
     events_total = accepted[0] + accepted[1] + accepted[2];
 
   // optional trace
+  wire apb_clock_seen = test_mode ? clk : apb_pclk;
   reg verbose = 1'b0;
   initial verbose = $test$plusargs("verbose");
-  always @(posedge apb_pclk)
-    if (verbose && apb_psel)
+  always @(posedge apb_clock_seen)
+    if (verbose && (apb_psel || apb_pready || !apb_presetn))
       $display("%0d apb psel %b penable %b pwrite %b paddr %h pwdata %h pready %b prdata %h pslverr %b presetn %b",
                cycle, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pready, apb_prdata,
                apb_pslverr, apb_presetn);
@@ -515,6 +535,10 @@ module cse_tb;
   reg [31:0] apb_data;
   reg        apb_error;
 
+  // set when a reset has just cut a transfer short: the next transfer's setup
+  // phase is then in the first cycle after the reset
+  reg        apb_now = 1'b0;
+
   // In test mode the master drives a tenth of a period after each rising edge of clk.
   task apb_test_mode_step;
     begin
@@ -527,7 +551,10 @@ module cse_tb;
     integer start;
     integer waited;
     begin
-      apb_test_mode_step;
+      if (apb_now)
+        apb_now = 1'b0;
+      else
+        apb_test_mode_step;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = write;
@@ -558,6 +585,7 @@ module cse_tb;
       if (test_mode)
         apb_access_test_mode(write, addr, wdata);
       else begin
+        apb_now = 1'b0;
         apb_psel <= 1'b1;
         apb_penable <= 1'b0;
         apb_pwrite <= write;
@@ -579,6 +607,125 @@ module cse_tb;
         apb_data = apb_rdata_seen;
         apb_error = apb_error_seen;
       end
+    end
+  endtask
+
+  // one transfer, from the next APB cycle or at once after a cut
+  task apb_transfer(input write, input [11:0] addr, input [31:0] wdata);
+    begin
+      if (!apb_now)
+        @(negedge apb_pclk);
+      apb_access(write, addr, wdata);
+    end
+  endtask
+
+  // A transfer cut short by an APB reset. apb_presetn falls delay clk cycles
+  // after the setup phase starts, unless the transfer has ended by then, and
+  // stays low for the given number of APB clock cycles. The next transfer
+  // starts in the first cycle after the reset.
+  reg cut_answered = 1'b0;
+
+  task apb_cut(input write, input [11:0] addr, input [31:0] wdata, input integer delay, input integer cycles);
+    integer start;
+    integer falls;
+    integer n;
+    begin
+      if (test_mode) begin
+        apb_test_mode_step;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = addr;
+        apb_pwdata = wdata;
+        start = apb_count;
+        for (n = 1; n < delay && apb_count == start; n = n + 1) begin
+          apb_test_mode_step;
+          apb_penable = 1'b1;
+        end
+        if (apb_count == start)
+          apb_test_mode_step;
+        cut_answered = apb_count != start;
+        apb_presetn = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        repeat (cycles) apb_test_mode_step;
+        apb_presetn = 1'b1;
+      end
+      else begin
+        @(negedge apb_pclk);
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= write;
+        apb_paddr <= addr;
+        apb_pwdata <= wdata;
+        start = apb_count;
+        falls = apb_pclk_falls;
+        for (n = 0; n < delay && apb_count == start; n = n + 1) begin
+          @(negedge clk);
+          if (apb_pclk_falls != falls)
+            apb_penable <= 1'b1;
+        end
+        cut_answered = apb_count != start;
+        apb_presetn = 1'b0;
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        repeat (cycles) @(posedge apb_pclk);
+        @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+      end
+      apb_now = 1'b1;
+    end
+  endtask
+
+  // migration status polled until busy reads 0
+  task wait_not_busy(input integer bound, input string what);
+    integer since;
+    begin
+      since = cycle;
+      apb_data = 32'd1;
+      while (apb_data[0] !== 1'b0) begin
+        apb_transfer(1'b0, 12'h044, 32'd0);
+        if (apb_error !== 1'b0)
+          fail($sformatf("MIG_STATUS read with pslverr %b %s", apb_error, what));
+        if (cycle - since > bound)
+          fail($sformatf("MIG_STATUS.busy still 1 after %0d cycles %s", cycle - since, what));
+      end
+    end
+  endtask
+
+  task check_owner(input [7:0] bucket, input [2:0] tile, input string what);
+    begin
+      apb_transfer(1'b0, 12'h400 + {2'd0, bucket, 2'd0}, 32'd0);
+      if (apb_error !== 1'b0 || apb_data !== {29'd0, tile})
+        fail($sformatf("OWNER[%h] reads %h with pslverr %b %s, expected tile %0d", bucket, apb_data, apb_error,
+                       what, tile));
+    end
+  endtask
+
+  task migrate_to(input [7:0] bucket, input [2:0] tile, input string what);
+    begin
+      apb_transfer(1'b1, 12'h040, {21'd0, tile, bucket});
+      if (apb_error !== 1'b0)
+        fail($sformatf("MIG_CMD bucket %h to tile %0d refused %s", bucket, tile, what));
+    end
+  endtask
+
+  // a cut-short command: what the first transfers after the reset showed
+  reg       cut_first_busy;
+  reg [2:0] cut_first_owner;
+  reg       cut_busy_fell;
+  integer   cut_since;
+
+  task cut_poll_status(input [7:0] bucket);
+    begin
+      apb_transfer(1'b0, 12'h044, 32'd0);
+      if (apb_error !== 1'b0)
+        fail($sformatf("MIG_STATUS read with pslverr %b after a reset cut a MIG_CMD short", apb_error));
+      if (apb_data[0] === 1'b1 && cut_busy_fell)
+        fail($sformatf("MIG_STATUS.busy rose to 1 after reading 0 since the reset, with no command since (bucket %h)",
+                       bucket));
+      if (apb_data[0] !== 1'b1)
+        cut_busy_fell = 1'b1;
     end
   endtask
 
@@ -693,14 +840,12 @@ module cse_tb;
         $display("%0d script %0d: command %h %h %h %h", cycle, pc - 1, code, arg_a, arg_b, arg_c);
       case (code)
         CMD_APB_WRITE: begin
-          @(negedge apb_pclk);
-          apb_access(1'b1, arg_a[11:0], arg_b);
+          apb_transfer(1'b1, arg_a[11:0], arg_b);
           if (apb_error !== arg_c[0])
             fail($sformatf("APB write %h to %h: pslverr %b, expected %b", arg_b, arg_a[11:0], apb_error, arg_c[0]));
         end
         CMD_APB_READ: begin
-          @(negedge apb_pclk);
-          apb_access(1'b0, arg_a[11:0], 32'd0);
+          apb_transfer(1'b0, arg_a[11:0], 32'd0);
           if (apb_error !== arg_a[23])
             fail($sformatf("APB read of %h: pslverr %b, expected %b", arg_a[11:0], apb_error, arg_a[23]));
           if ((apb_data & arg_c) !== (arg_b & arg_c))
@@ -784,8 +929,7 @@ module cse_tb;
           core_quiet = 1'b0;
         end
         CMD_MIGRATE: begin
-          @(negedge apb_pclk);
-          apb_access(1'b1, 12'h040, {21'd0, arg_b[2:0], arg_a[7:0]});
+          apb_transfer(1'b1, 12'h040, {21'd0, arg_b[2:0], arg_a[7:0]});
           if (apb_error !== arg_c[0])
             fail($sformatf("MIG_CMD bucket %h to tile %0d: pslverr %b, expected %b", arg_a[7:0], arg_b[2:0],
                            apb_error, arg_c[0]));
@@ -907,6 +1051,81 @@ module cse_tb;
             if (3 * share_taken[i] + 3 * SHARE_SLACK < share_actions)
               fail($sformatf("stream %0d took %0d events of tile %0d's %0d, short of an equal share", i,
                              share_taken[i], arg_a, share_actions));
+        end
+        CMD_APB_CUT: begin
+          // a = {write, address}, c = {reset cycles, delay}
+          apb_cut(arg_a[12], arg_a[11:0], arg_b, arg_c[15:0], arg_c[23:16]);
+          if (verbose)
+            $display("%0d cut %s %h after %0d cycles, answered %b", cycle, arg_a[12] ? "write" : "read",
+                     arg_a[11:0], arg_c[15:0], cut_answered);
+        end
+        CMD_MIGRATE_CHECK: begin
+          // a = {partner, old owner, target, bucket}, b = bound in cycles. The
+          // command may be refused; if it is accepted, the bucket has moved by
+          // the time MIG_STATUS.busy first reads 0. The bucket ends on the target.
+          apb_transfer(1'b1, 12'h040, {21'd0, arg_a[10:8], arg_a[7:0]});
+          if (verbose)
+            $display("%0d MIG_CMD bucket %h to tile %0d: pslverr %b", cycle, arg_a[7:0], arg_a[10:8], apb_error);
+          if (apb_error !== 1'b0) begin
+            check_owner(arg_a[7:0], arg_a[13:11], "after a refused MIG_CMD");
+            apb_transfer(1'b0, 12'h044, 32'd0);
+            if (apb_data[2] !== 1'b1)
+              fail($sformatf("MIG_CMD bucket %h refused, MIG_STATUS %h without refused", arg_a[7:0], apb_data));
+            wait_not_busy(arg_b, "after a refused MIG_CMD");
+            migrate_to(arg_a[7:0], arg_a[10:8], "after MIG_STATUS.busy read 0");
+          end
+          wait_not_busy(arg_b, "after an accepted MIG_CMD");
+          check_owner(arg_a[7:0], arg_a[10:8], "when MIG_STATUS.busy first read 0 after its accepted MIG_CMD");
+          if (arg_a[23:16] != arg_a[7:0])
+            check_owner(arg_a[23:16], arg_a[13:11], "when MIG_STATUS.busy first read 0 after its partner's MIG_CMD");
+          apb_transfer(1'b1, 12'h044, 32'h6);
+        end
+        CMD_CUT_STATUS: begin
+          // the first transfer after a reset that cut a MIG_CMD short, then
+          // the bucket's owner and more polls; a = {partner, old, target, bucket}
+          cut_busy_fell = 1'b0;
+          cut_poll_status(arg_a[7:0]);
+          cut_first_busy = apb_data[0];
+          apb_transfer(1'b0, 12'h400 + {2'd0, arg_a[7:0], 2'd0}, 32'd0);
+          cut_first_owner = apb_data[2:0];
+          if (apb_error !== 1'b0 || (apb_data !== {29'd0, arg_a[13:11]} && apb_data !== {29'd0, arg_a[10:8]}))
+            fail($sformatf("OWNER[%h] reads %h with pslverr %b after a reset cut its MIG_CMD short", arg_a[7:0],
+                           apb_data, apb_error));
+          repeat (arg_b) cut_poll_status(arg_a[7:0]);
+          if (verbose)
+            $display("%0d cut command: busy %b, owner %0d", cycle, cut_first_busy, cut_first_owner);
+        end
+        CMD_CUT_OUTCOME: begin
+          // The cut-short command took effect or did not, and MIG_STATUS and
+          // OWNER agree from the first transfer after the reset. The bucket is
+          // moved back to its old owner.
+          cut_since = cycle;
+          cut_poll_status(arg_a[7:0]);
+          while (apb_data[0] !== 1'b0) begin
+            cut_poll_status(arg_a[7:0]);
+            if (cycle - cut_since > arg_b)
+              fail($sformatf("MIG_STATUS.busy still 1 %0d cycles after a cut-short MIG_CMD", cycle - cut_since));
+          end
+          apb_transfer(1'b0, 12'h400 + {2'd0, arg_a[7:0], 2'd0}, 32'd0);
+          if (cut_first_busy && apb_data !== {29'd0, arg_a[10:8]})
+            fail($sformatf({"MIG_STATUS.busy read 1 in the first transfer after the reset, but OWNER[%h] reads %h ",
+                            "once busy fell, not the cut-short command's tile %0d"}, arg_a[7:0], apb_data, arg_a[10:8]));
+          if (!cut_first_busy && apb_data !== {29'd0, cut_first_owner})
+            fail($sformatf("OWNER[%h] changed from %0d to %h after MIG_STATUS.busy read 0 in the first transfer after the reset",
+                           arg_a[7:0], cut_first_owner, apb_data));
+          if (apb_data === {29'd0, arg_a[10:8]} && arg_a[10:8] != arg_a[13:11]) begin
+            check_owner(arg_a[23:16], arg_a[13:11], "after the cut-short command moved its bucket");
+            migrate_to(arg_a[7:0], arg_a[13:11], "after MIG_STATUS.busy read 0");
+            wait_not_busy(3000, "moving a bucket back");
+            check_owner(arg_a[7:0], arg_a[13:11], "after it moved back");
+          end
+          check_owner(arg_a[23:16], arg_a[10:8], "after the cut-short command");
+          apb_transfer(1'b1, 12'h044, 32'h6);
+        end
+        CMD_APB_STRETCH: begin
+          // lengthen the next low phase of apb_pclk by b picoseconds
+          @(negedge clk);
+          apb_stretch_ns = arg_b / 1000.0;
         end
         default:
           fail($sformatf("unknown script command %h", code));

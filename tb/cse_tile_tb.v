@@ -50,6 +50,8 @@ module cse_tile_tb;
   localparam DIR_MEASURE_START = 8;
   localparam DIR_MEASURE_STOP = 9;
   localparam DIR_CREDIT_RANDOM = 10;
+  localparam DIR_CONFIG = 11;
+  localparam DIR_CONFIG_AT = 12;
 
   // clock and run selection
   real period_ns;
@@ -288,6 +290,33 @@ module cse_tile_tb;
       clear_seen_low <= 1'b0;
   end
 
+  // configuration change: which of the old and the new configuration the
+  // event of the current change can still have used (bit 0 old, bit 1 new)
+  reg [1:0]   config_choice = 2'b11;
+  reg [1:0]   config_match;
+  integer     config_when = -1;
+  integer     config_offset;
+  integer     config_gap;
+  reg [71:0]  config_next;
+
+  task set_config(input [71:0] value);
+    begin
+      cfg_rto = value[15:0];
+      cfg_rate_ai = value[27:16];
+      cfg_rate_min = value[39:28];
+      cfg_rate_max = value[51:40];
+      cfg_retry_max = value[54:52];
+      cfg_window = value[71:56];
+    end
+  endtask
+
+  always @(negedge clk)
+    if (cycle == config_when) begin
+      set_config(config_next);
+      if (verbose)
+        $display("%0d configuration inputs changed", cycle);
+    end
+
   // action checker: order and contents by context address
   reg [127:0] expected_word;
   integer key;
@@ -303,7 +332,19 @@ module cse_tile_tb;
       if (next_of[key] >= end_of[key])
         fail($sformatf("unexpected action %h", act_data));
       expected_word = expect_mem[next_of[key]];
-      if (expected_word[95:0] !== act_data)
+      if (expected_word[126]) begin
+        // the event ran while the configuration changed: the old and the new
+        // configuration's action follow each other, and the event must use
+        // one of them for every field, the same one as for its context
+        config_match = {expect_mem[next_of[key] + 1][95:0] === act_data, expected_word[95:0] === act_data};
+        if ((config_match & config_choice) == 2'b00)
+          fail($sformatf("action %h during a configuration change, expected %h (old configuration) or %h (new)%s",
+                         act_data, expected_word[95:0], expect_mem[next_of[key] + 1][95:0],
+                         config_match != 2'b00 ? ", the other one than its context" : ""));
+        config_choice = config_choice & config_match;
+        next_of[key] = next_of[key] + 1;
+      end
+      else if (expected_word[95:0] !== act_data)
         fail($sformatf("action %h, expected %h", act_data, expected_word[95:0]));
       next_of[key] = next_of[key] + 1;
       actions_seen <= actions_seen + 1;
@@ -324,7 +365,17 @@ module cse_tile_tb;
         copy_index = copy_index + 1;
       if (copy_index >= copy_count)
         fail("unexpected context read return");
-      if ({copy_data, copy_low} !== copy_mem[copy_index][127:0])
+      if (copy_mem[copy_index][131]) begin
+        config_match = {copy_mem[copy_index + 1][127:0] === {copy_data, copy_low},
+                        copy_mem[copy_index][127:0] === {copy_data, copy_low}};
+        if ((config_match & config_choice) == 2'b00)
+          fail($sformatf("context read %h after a configuration change, expected %h (old configuration) or %h (new)%s",
+                         {copy_data, copy_low}, copy_mem[copy_index][127:0], copy_mem[copy_index + 1][127:0],
+                         config_match != 2'b00 ? ", the other one than its action" : ""));
+        config_choice = config_choice & config_match;
+        copy_index = copy_index + 1;
+      end
+      else if ({copy_data, copy_low} !== copy_mem[copy_index][127:0])
         fail($sformatf("context read %h, expected %h", {copy_data, copy_low}, copy_mem[copy_index][127:0]));
       copy_index = copy_index + 1;
       copies_seen <= copies_seen + 1;
@@ -498,6 +549,26 @@ module cse_tile_tb;
             credit_delay = 1;
             credit_random = entry[31:0];
             idx = idx + 1;
+          end
+          DIR_CONFIG: begin
+            set_config(entry[71:0]);
+            idx = idx + 1;
+          end
+          DIR_CONFIG_AT: begin
+            // the new configuration reaches the inputs a signed number of
+            // cycles after the next operation is driven, which is sent after
+            // its gap; bit 80 picks the cycle's parity, so that a sweep of
+            // offsets meets both issue slots
+            if (cycle % 2 == entry[80]) begin
+              config_offset = $signed(entry[79:72]);
+              config_gap = ops[idx + 1][159:152];
+              config_when = cycle + 1 + config_gap + config_offset;
+              config_next = entry[71:0];
+              config_choice = 2'b11;
+              if (config_when <= cycle)
+                fail("configuration change placed before its directive");
+              idx = idx + 1;
+            end
           end
           DIR_MEASURE_START: begin
             measure_start_cycle = cycle;
