@@ -413,15 +413,19 @@ Order and throughput
    * - two actions on one action stream
      - order free between connections
    * - a migration command while another runs
-     - refused, ``apb_pslverr`` high and ``MIG_STATUS.refused`` set; the running migration goes on
+     - refused, ``apb_pslverr`` high and ``MIG_STATUS.refused`` set; the running migration goes on. A command is refused until the running migration's ``done`` is set, and one written after a read of ``MIG_STATUS`` that shows busy 0 is accepted
    * - a migration command whose target already owns the bucket
      - accepted, nothing moves, done at once
 
 The engine accepts one event per cycle on each stream while its hold
 queues and the tiles' input FIFOs have room. A tile processes at most one
 event every two cycles, and each action stream accepts at most one action
-per cycle, so the engine sustains two events per cycle when the events
-spread over all eight tiles and both action streams are ready. Latency
+per cycle, so the engine sustains two events per cycle when each
+stream's consecutive events go to the eight tiles in turn and both action
+streams are ready. With connections drawn at random it carries 1,910 to
+1,930 events per 1,000 cycles with all three streams at full rate, and
+about 1,770 with two, because a stream's look-up register waits for its
+own tile. Latency
 from an event transfer to its action at the south pins, with no other
 traffic, is given in the plan.
 
@@ -497,19 +501,25 @@ the table reads 0 and completes without error.
      - ``MIG_STATUS``
      - RO, W1C
      - 0
-     - [0] ``busy``, [1] ``done`` (sticky), [2] ``refused`` (sticky); writing 1 to bit 1 or 2 clears it
+     - [0] ``busy``, [1] ``done`` (sticky), [2] ``refused`` (sticky); writing 1 to bit 1 or 2 clears it. A done that arrives in the cycle of a write that clears it stays set
    * - 0x400 + 4b
      - ``OWNER[b]``
      - RO
      - ``b[2:0]``
-     - [2:0] tile that owns bucket b (wait states until the core answers)
+     - [2:0] tile that owns bucket b (wait states until the core answers). During a migration it reads the old owner until the steering entries flip and the new one after
+
+A read of ``MIG_CMD`` returns 0, and a write to a read-only register
+(``ID``, ``STATUS``, ``OWNER[b]``) is ignored. Both complete after one
+wait state without error.
 
 Configuration registers live in the APB domain. After every write to one
 of them, and after either domain leaves reset, the APB side copies the
 whole configuration to the core side by a request/acknowledge handshake,
 and the core side keeps it in shadow registers that feed the tiles. A
 write is seen by the tiles within about 10 ``apb_pclk`` cycles. Events
-already in the engine may use the old or the new value.
+already in the engine may use the old or the new value. An event uses one
+copy of the configuration, the old or the new one, for all of its
+fields.
 
 ``MIG_CMD`` and ``OWNER[b]`` reach core-side logic. While ``STATUS.core_ready``
 reads 0 they complete at once with ``apb_pslverr`` high and have no effect
@@ -536,14 +546,14 @@ Resets
      - what it clears
      - what keeps its state
      - when the ports accept again
-   * - ``rst_n`` low for one ``clk`` cycle or more (stretched to 16 or more cycles inside)
+   * - ``rst_n`` low for two ``clk`` cycles or more (stretched to 16 or more cycles inside)
      - every event and action in the engine, the steering table (back to tile ``b[2:0]``), a running migration, every context (cleared to the values above) and the core-side configuration
      - the APB registers, which are copied to the core again
-     - ``*_evt_ready`` rises once every bank is clear and the configuration has been copied, about 290 cycles after ``rst_n`` rises; ``act*_valid`` stays low until then
+     - ``*_evt_ready`` rises once every bank is clear and the configuration has been copied. With ``rst_n`` released just after a ``clk`` edge, the streams first accept an event at the 282nd ``clk`` edge after that release. ``act*_valid`` stays low until then
    * - ``apb_presetn`` low
      - the APB registers (back to reset values), which are then copied to the core; ``MIG_STATUS`` sticky bits; an APB transfer in progress
      - every context, event, action, the steering table and a running migration
-     - APB: a transfer may start in any cycle; one that starts while the synchronised reset is still low is stretched by wait states until it ends, two ``apb_pclk`` cycles after ``apb_presetn`` rises; the event streams keep running
+     - APB: a transfer may start in any cycle. One that starts before the reset has ended inside the slave, or in the first cycles after it, is stretched by wait states until the reset has ended and the core has finished any command that the reset cut short, and is then performed. At 100 MHz a transfer that starts in the first cycle after a one-cycle reset has eight wait states. A ``MIG_CMD`` whose transfer the reset cuts short may still take effect, and ``MIG_STATUS.busy`` and ``OWNER`` show whether it did from the first transfer after the reset. The event streams keep running
 
 An access in the first cycle after a reset ends is legal. An event offered
 with ``*_evt_ready`` low simply waits. ``act0_ready`` and ``act1_ready``
@@ -620,7 +630,7 @@ which goes straight into a register.
      - out
      - 1, 64
      - north
-     - context read return: bits [63:0] in the first beat, [127:64] in the next cycle
+     - context read return: bits [63:0] in the first beat, [127:64] in the next cycle. ``copy_valid`` is high in both beats
    * - ``act_valid``, ``act_data``
      - out
      - 1, 96
@@ -670,9 +680,12 @@ Drain
    the FIFO and the pipeline, actions in its output register, and actions
    sent but not yet credited. It raises ``drain_ack`` once that many
    ``act_credit`` pulses have arrived, and holds it high until
-   ``drain_req`` falls. ``drain_ack`` falls in the cycle after
-   ``drain_req`` is seen low. Work accepted after the request never delays
-   the acknowledge.
+   ``drain_req`` falls. An operation that enters the FIFO at the edge that
+   first samples ``drain_req`` high is counted. ``drain_ack`` rises at the
+   edge after the later of that edge and the edge that samples the last
+   owed ``act_credit`` pulse. It can still rise at the edge that first
+   samples ``drain_req`` low, and is low from the next edge. Work accepted
+   after the request never delays the acknowledge.
 
 Bank
    The bank is a 256 x 128 single-port SRAM (``fakeram_256x128``), read

@@ -161,7 +161,8 @@ Seen from the bank, the edges after issue edges are read slots and the issue
 edges themselves are write slots. Operation k is written at edge I+6, five
 cycles after its read. Each issue slot brings a write slot of its own, and a
 maintenance write does not delay an event's write. A context read uses its
-read slot only. An event always writes back, even when its context is
+read slot only. A context write reads nothing, and its read slot stays
+idle. An event always writes back, even when its context is
 unchanged.
 
 The merge in the cycle after I+2 takes the newest of three sources: R,
@@ -276,9 +277,9 @@ Clear after reset
 
 The tile registers its ``rst_n`` input once. After reset it writes the
 clear context (``rate`` = 0xFFF, all other fields 0) to the 256 addresses,
-one per cycle and with no reads. It raises ``clear_done`` 258 cycles after
-its ``rst_n`` rises and then returns its four input credits, one per
-cycle. Until then the crossbar holds no credit for the tile, and nothing
+one per cycle and with no reads. ``clear_done`` rises at the 258th edge
+after the last edge that samples ``rst_n`` low, and the tile then returns
+its four input credits, one per cycle. Until then the crossbar holds no credit for the tile, and nothing
 can reach it.
 
 
@@ -305,9 +306,9 @@ Steering and hold queues
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``cse_steer`` keeps the 256 owner entries in flops, reset to
-``bucket[2:0]``. Each stream has a look-up register, which loads the
-ingress head whenever it is free and reads the owner from the table as it
-loads. The look-up register is the stream's request to the crossbar, and it
+``bucket[2:0]``. Each stream has a head register, which takes the ingress
+head, and a look-up register, which loads the head register's event
+whenever it is free and reads the owner from the table as it loads. The look-up register is the stream's request to the crossbar, and it
 waits there until it is granted.
 
 During a migration two buckets are held. The hold starts at an edge H, and
@@ -422,14 +423,16 @@ close within eight cycles when the output is ready. It takes about five.
 Latency
 ~~~~~~~
 
-With no other traffic, an action is transferred 13 or 14 cycles after its
+With no other traffic, an action is transferred 14 or 15 cycles after its
 event, counted from edge 0, at which the event is transferred on its
-stream. The event is in the look-up register at edge 1 and granted at
-edge 2. It reaches the tile's FIFO at edge 4 and issues at edge 5 or 6
-(I). The action enters the output FIFO at I+4, leaves the tile at I+5, is
-in its merge queue at I+6 and in the output buffer at I+7, and is
-transferred at I+8. These figures are read from the RTL and have not been
-measured yet.
+stream. The event is in its stream's head register at edge 1, in the
+look-up register at edge 2 and granted at edge 3. It reaches the tile's
+FIFO at edge 5 and issues at edge 6 or 7 (I), as the tile's issue slot
+falls. The action enters the output FIFO at I+4, leaves the tile at I+5,
+is in its merge queue at I+6 and in the output buffer at I+7, and is
+transferred at I+8. Which of the two it is depends only on the parity of
+edge 0 against the tiles' issue slot, which toggles every cycle from
+reset, for every stream and every tile.
 
 Migration
 ~~~~~~~~~
@@ -596,18 +599,28 @@ look-up, hold, merge and output buffer register, the steering table, a
 running migration, the contexts and the core-side configuration. The
 shadows return to their reset values with ``cfg_valid`` low, which makes
 the APB side send the programmed values again. The engine is ready when
-the registered ``clear_done`` of all tiles and ``cfg_valid`` are high,
-about 280 cycles after ``rst_n`` rises (2 for the synchroniser, 17 for
-the stretch, 1 for the distribution, 258 for the tile's clear and its
-registers). The event
-streams accept, and ``act*_valid`` can rise, only from then on. An
+the registered ``clear_done`` of all tiles and ``cfg_valid`` are high.
+The wait is made of 2 cycles for the synchroniser, 17 for the stretch, 1
+for the distribution and the tile's clear with its registers, and the
+*Resets* section of *Connection state engine interface* gives the edge at
+which the streams first accept. The event streams accept, and
+``act*_valid`` can rise, only from then on. An
 acknowledge that was high when the reset came stays high until the APB
 side drops its request, a command whose answer was not yet sent is
 answered (refused) after the reset, and a pending done is dropped.
 
 An APB reset alone returns the APB registers to their reset values, clears
 the sticky status bits, ends a transfer in progress and drops the APB
-side's requests. The reset values are then copied to the core, and the
+side's requests. The core may already have started a command whose
+request the reset drops. Its answer then raises no acknowledge, and after
+the reset the APB side answers no transfer until a flush handshake comes
+back, which the core acknowledges only with no command requested, running
+or acknowledged. A late answer is thus never taken for the next transfer,
+and the command fields stay put while the core may still load them. The
+bus drops ``apb_psel`` two cycles before the synchronised reset reaches
+the slave, and the next transfer can be in its access phase by then, so
+the slave gives up a transfer as soon as its ``apb_psel`` falls before the
+answer and takes back an answer already raised for it. The reset values are then copied to the core, and the
 tiles do not run with values that the registers do not read back. Contexts,
 events in flight, the steering table and a running migration are
 untouched, the event streams keep running, and ``MIG_STATUS.busy`` is
@@ -880,10 +893,17 @@ APB                           50% of the capturing clock's period outside: 5 ns
 scan ports, ``scan_phase``    40% of the clock's period outside, in every mode
 bank read                     218 ps access (typical-only model), 240 ps with
                               10% derate, about 10 um of wire, ``rdata_q`` right
-                              behind the tile pin
-bank write and address        from registers at the tile's east edge; the bank's
-                              50 ps hold is met because the tile's flops are
-                              clocked after the bank
+                              behind the tile pin; the bank's edge leads the
+                              tile's flops by 206 to 237 ps at SS, so 250 ps
+                              outside covers setup, and the data can change
+                              45 ps before the tile's edge (196 ps after the
+                              bank's, with margin), which the tile's read path
+                              holds against
+bank write and address        from registers at the tile's east edge; 55 ps of
+                              bank setup and the wire before the bank's edge,
+                              which leads the tile's by about 223 ps at SS:
+                              300 ps outside; the bank's 55 ps hold is held by
+                              the tile alone
 crossbar, copy return         one cycle each way over about 270 um, the
                               copy return after a register at the tile and
                               one in the centre
@@ -896,9 +916,11 @@ clock domain crossings        ``set_max_delay`` of 1.0 ns
 
 The bank read budget rests on the typical-only SRAM model and is an
 estimate. It is met with a wide margin, and the register behind the pin
-keeps it so, because the merge then gets a full cycle. The bank's clock
-branches off the tile's clock ahead of the tile's flops, which helps both
-the read and the write hold.
+keeps it so, because the merge then gets a full cycle. The top clocks
+each bank from the net that drives its tile's clock pin, so the bank's
+edge leads the tile's flops by the tile's whole insertion delay. That
+costs the read hold and the write setup, which the tile's bank budgets
+carry, and helps the write hold, for which the tile takes no credit.
 
 
 Verification
@@ -929,6 +951,11 @@ tile run                  checks
                           cycle after the clear
 ``+test=starve``          long action credit starvation
 ``+test=random``          random operations, gaps and credit delays
+``+test=config_change``   a configuration input that changes at every offset
+                          from -4 to +8 cycles around a doorbell, ACK, NAK
+                          or timer (window, ``RATE_MAX``, ``RATE_MIN`` and
+                          every field at once): each action and its context
+                          must match the old or the new configuration
 ========================  ===================================================
 
 In every engine run the event data carry junk while valid is low, and the
@@ -956,16 +983,31 @@ engine run                 checks
                            early acknowledge lets the new tile overtake
 ``+test=migrate_refuse``   commands refused while a migration waits on a
                            stalled tile, the same bucket moved back and
-                           forth in the first access after each done
+                           forth in the first access after each done, a
+                           second command of another class that reaches
+                           the controller as the first one ends (swept
+                           in 1 ns steps): when busy first reads 0 the
+                           bucket has moved, or the command was refused
 ``+test=reset_core``       core reset alone in mid-traffic, configuration
                            kept, steering back to its reset map
 ``+test=reset_pulse``      a one-cycle ``rst_n`` pulse in mid-traffic,
                            then full load on every tile
 ``+test=reset_apb``        APB reset alone in mid-traffic, defaults
-                           return while events keep flowing
+                           return while events keep flowing; resets of
+                           one to four cycles that cut a ``MIG_CMD`` or
+                           ``OWNER`` handshake at swept points, the next
+                           transfer in the first cycle after: every
+                           ``OWNER`` read answers its own bucket, and
+                           ``MIG_STATUS.busy`` and ``OWNER`` agree on
+                           whether a cut command took effect
 ``+test=credit_end``       one end tile alone at one event every two
                            cycles
 ``+test=backpressure``     long action back-pressure
+``+test=test_mode``        test mode with ``scan_en`` low (APB on
+                           ``clk``): traffic, migrations, a configuration
+                           write, an APB reset with an access in the
+                           first cycle after it, and the cut handshakes
+                           of ``+test=reset_apb`` at every cycle
 =========================  ============================================
 
 Protocol models
