@@ -42,8 +42,8 @@ for {set i 0} {$i < $columns} {incr i} {
         set x [expr {$x0 + $i * $bump_pitch}]
         set y [expr {$y0 + $j * $bump_pitch}]
         set found 0
-        foreach strap $straps($net) {
-            lassign $strap left right
+        foreach span $straps($net) {
+            lassign $span left right
             if {$left < $x - $half || $right > $x + $half} continue
             set center [expr {($left + $right) / 2}]
             foreach dy {-5.0 0.0 5.0} {
