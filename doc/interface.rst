@@ -422,10 +422,10 @@ queues and the tiles' input FIFOs have room. A tile processes at most one
 event every two cycles, and each action stream accepts at most one action
 per cycle, so the engine sustains two events per cycle when each
 stream's consecutive events go to the eight tiles in turn and both action
-streams are ready. With connections drawn at random it carries 1,910 to
-1,930 events per 1,000 cycles with all three streams at full rate, and
-about 1,770 with two, because a stream's look-up register waits for its
-own tile. Latency
+streams are ready. With connections drawn at random it carries about
+1,910 to 1,950 events per 1,000 cycles with all three streams at full
+rate, and 1,770 to 1,790 with two, because a stream's look-up register
+waits for its own tile. Latency
 from an event transfer to its action at the south pins, with no other
 traffic, is given in the plan.
 
