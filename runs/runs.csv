@@ -177,3 +177,6 @@ cse_fourteenth_pass,cse,"run X, global route, flow's own mode",-345.6,-10333.7,-
 cse_fourteenth_pass,cse,"run B2, global route, sign-off func",-63.0,-10073.0,,0,,,e62cc86,"run B2: run V's RTL (cse_steer.v of c283950), flow without the fanout limit, scratch work tree, three threads, from synthesis; 4 extra rounds, 889,206 um, flow's mode -48.9 ps: run V's figures; 348 endpoints; estimate"
 cse_fourteenth_pass,cse,"run Y, tree, flow's own mode",-0.3,-0.3,2.7,,,,039b025,"run Y: RTL 11d87fe, 42 um north band, outline 683.0 x 142.3 um, twelve threads; SS; 73 registers moved; 3,975 + 27 hold buffers; insertion 341.8 to 791.5 ps"
 cse_fourteenth_pass,cse,"run Y, global route, sign-off func",-93.1,-11191.5,-26.4,0,,,039b025,"run Y's 5_groute in a scratch session, SS; 7 extra rounds, 876,357 um; 308 endpoints (head data 140, look-up data 117, one-hot owner 13); worst stream 0's hq_first into ingress count; flow's mode -157.5 ps (scan enable into the banks); shift -21.4 ps over 108; estimate"
+cse_fifteenth_pass,cse_tile,sign-off,124.1,0,2.6,0,0,2984.3,bd58adf,"tile built by make from the sources of 7fad575 (configuration copy per operation, bank budgets from the top's clocking), six threads; signoff run --record at three jobs: SIGNOFF PASS, 27 items; 61.884 x 84.24 um, 59.6% utilization, 20,735 cells, 5,046 hold buffers in the tree stage; insertion 207.0 to 236.1 ps at SS; the run before it failed only record"
+cse_fifteenth_pass,cse,"run Z, tree, flow's own mode",-24.1,-80.7,-15.2,,,,bd58adf,"run Z: RTL 73c1b65 with run V's steering RTL and floorplan (681.8 x 136.4 um, channel 3.6 um), tile of bd58adf, twelve threads; SS; 144 registers moved; 5,330 + 44 hold buffers; insertion 416.3 to 737.9 ps at SS (run V 376.6 to 709.7); hold -62.9 at FF on APB-domain paths"
+cse_fifteenth_pass,cse,"run Z, global route, sign-off func",-49.9,-3959.4,-9.9,0,,,bd58adf,"run Z's 5_groute in a scratch session, SS, mode_timing.tcl, global-route parasitics; 4 extra rounds, 900,488 um; 218 endpoints, the worst from stream 1's hq_head_valid into its look-up data (run V: -63.0 over 344); flow's own mode -76.1 (scan_en into clock gate test enables)"

@@ -19,43 +19,50 @@ banks.
 ## Status
 
 The update tile is signed off: the full run of the sign-off command on
-`signoff/cse_tile.toml` gives **SIGNOFF PASS** in all three modes (28
-items passed) on the tile built by make from the sources unchanged since
-commit `3d84ec9` (six threads), run by `make signoff` at commit `b6f54f6`:
-setup +119.1 ps at SS, hold +4.1 ps at FF, the figures that
-`runs/signoff.csv` holds (records *Engine top, eleventh pass* and
-*twelfth pass*). Rebuilt by make from an empty build folder on a new
-machine at commit `31747d8`, the tile gives SIGNOFF PASS again with the
-same figures (record *Engine top, thirteenth pass*).
+`signoff/cse_tile.toml` gives **SIGNOFF PASS** in all three modes on the
+tile built by make from the sources of commit `7fad575` (six threads):
+setup +124.1 ps at SS, hold +2.6 ps at FF, the figures that
+`runs/signoff.csv` holds since commit `bd58adf` (27 items passed with the
+record written; the run before it on the same build failed only the
+record, against the earlier tile's figures). This tile carries the
+configuration copy per operation and the bank budgets derived from the
+top's clocking (below). Its routed utilization is 59.6%, 1.6 points over
+the specification's 58%: the read hold against the bank's lead added
+hold buffers, and the outline's growth factor was not raised for them
+(record *Engine top, fifteenth pass*).
 
-The engine as a whole is **not signed off**. Run V (record *Engine top,
-twelfth pass*) is the top rebuilt by make from its floorplan with the RTL
-of commit `c283950` and the flow of commit `b6f54f6`, through the route
-stage, the two-round mode ECO and the final stage. Against run U it has
-three flow changes: each chain ends on a core register, each tie-low load
-has a tie of its own, and a register more than 30 ps from its clock tree's
-median moves to a nearby leaf of the same tree. `make signoff` ran its
-sign-off and checks as one call. There the full sign-off of
-`signoff/cse.toml` gave **SIGNOFF FAIL** with 24 items passed, crossings
-failing only on its pending row, which no longer had a miss under it. With
-that row removed, `make signoff-top` on the same database at commit
-`5f83ced` gives **SIGNOFF OPEN** (not signed off): 25 items pass (lock,
-size, placement, structure, bench, grid, equiv, design, coverage, rtl,
-macros, gatesim, parasitics, corners, power, mutants, lvs, ir, routing,
+The engine as a whole is **not signed off**, and no top with the current
+RTL has reached a sign-off run yet. Run Z (record *Engine top, fifteenth
+pass*) is the top rebuilt by make from synthesis with the RTL of commit
+`73c1b65`, run V's steering RTL and floorplan (commit `7110fdf`) and the
+tile above, at twelve threads. On its global route it reads -49.9 ps over
+218 endpoints in func with sign-off's constraints at SS (run V: -63.0 ps
+over 344), with no overflow after 4 extra rounds. Its first detailed
+route ended with 0 violations after about 50 minutes, twice run V's time;
+the route stage's own timing ECO then routes every signal net again, and
+the mode ECO and the final stage follow. They were still running when
+this was landed, so every sign-off figure of the top below is still run
+V's, whose RTL lacks the three mends.
+
+Run V (record *Engine top, twelfth pass*) is the top built by make from
+its floorplan with the RTL of commit `c283950` and the flow of commit
+`b6f54f6`. `make signoff-top` on its final database at commit `5f83ced`
+gave **SIGNOFF OPEN** (not signed off): 25 items pass (lock, size,
+placement, structure, bench, grid, equiv, design, coverage, rtl, macros,
+gatesim, parasitics, corners, power, mutants, lvs, ir, routing,
 exceptions, constrained, sdc, levels, goals, crossings), none fails, and
 five are open, each in `signoff/pending` with its figure:
 
 - slack: func and capture setup -40.5 ps at SS over 53 endpoints, 744.5
-  ps in all (run U: -40.0 ps over 125, 1,811 ps); the worst is logic, a
-  stream's bucket through the owner table into the look-up owner's
-  one-hot copy. Shift setup -15.1 ps on 13 endpoints. Hold is met in
-  every mode at every corner (worst +2.1 ps at FF).
+  ps in all; the worst is logic, a stream's bucket through the owner
+  table into the look-up owner's one-hot copy. Shift setup -15.1 ps on 13
+  endpoints. Hold is met in every mode at every corner (worst +2.1 ps at
+  FF).
 - clocks: port register skew 69.1 ps at SS on 1 of 1,599 port registers
-  (`tile_act_credit[4]` clocked late; run U: 79.7 ps on 2); clock slew
-  85.8 ps at TT on 22 clock pins (run U: 87.7 ps on 15), limit 60 ps.
+  (`tile_act_credit[4]` clocked late); clock slew 85.8 ps at TT on 22
+  clock pins, limit 60 ps.
 - electrical: 10 pins over the slew limit at SS, worst 359.7 ps on a data
-  net (limit 320 ps); the phase gate's test enable (run U: 502.2 ps) is
-  no longer among them.
+  net (limit 320 ps).
 - drc: 70 M4.S.2 markers at the banks' west edges. The kit's bank LEF
   puts 67 signal pins 24 nm from the end of an M4 supply pin on the same
   track, and sign-off, which judges the bank's LEF pins since the kit has
@@ -64,132 +71,110 @@ five are open, each in `signoff/pending` with its figure:
   the row is a `tool:` row, and `make check-bank-pin-gaps` stands in: it
   places every M4.S.2 marker of the top's sign-off run in such a gap and
   fails on any other. It has run on its test cases in CI, not yet on a
-  sign-off run's markers.
+  sign-off run's markers, and sign-off 1.6d has not yet been tried on
+  this row.
 - record: no row for the top until it passes a whole run.
 
-What is left of the setup misses (record *Engine top, twelfth pass*):
-besides the owner-table family, which is all logic, the misses run
-between clock trees. On run V's global route the trees' medians move by
--50 to +51 ps from the tree builder's estimate (it balances on an M5
-wire estimate for every clock wire), which undoes the balance the tree
-stage reached, and the specification's 5% derate acts on about 600 ps of
-insertion delay on each side of a path between trees, since the top's
-registers are balanced with the tiles' flops, which the tile's own tree
-clocks 206 to 237 ps after its clock pin at SS. Delaying the early registers on the global route (a
-scratch trial, not adopted) gained 6.6 ps for 2,450 buffers. Open next
-steps: balancing the trees on the global route's parasitics or with the
-global router's layers in the estimate, and less insertion delay; the
-RTL change for the owner-table path has been made since (below).
+Flat timing on run V (`make flat-timing`) failed on the setup miss above
+and read hold -10.4 ps at SS from bank 6's read data into tile 6's
+registers. Its cause was in the tile's constraints: the top clocks each
+bank from the net that drives its tile's clock pin, so the bank's edge
+leads the tile's flops by the tile's whole insertion delay (207 to 236 ps
+at SS), while the tile's bank budgets assumed 45 ps at most. The tile's
+read hold and write setup budgets are now derived from that lead (commit
+`7fad575`), and the miss stands in `signoff/pending` under `flat-timing`
+until flat timing passes on a top built with the new tile. Of run V's
+other own checks, the chain lengths (1,312 to 1,343 flops), the shift
+edges (largest 25.2%), the SLVT share (4.3%), the four-state run of the
+final netlist, the scan shift simulation of all 32 chains and the drop at
+1.25 times the heavier load (1.18% for top and tile together, estimate)
+passed.
 
-Since run V the RTL has had two changes and the flow two (records
-*Engine top, thirteenth pass* and *fourteenth pass*). Each stream's head
-register first kept its bucket's class and entry one-hot (commit
-`a00fe9b`), taking the 5-to-32 decode off run V's worst path, and the
-flow's repairs keep nets to 32 loads (commit `31747d8`,
-`flow/cse/repair.sdc`, not read by sign-off). Runs W and A built with the
-one-hot register overflowed the north band's global route over tile 2,
-where the steering table sits, and cleared it only by sending nets down
-the channels beside tile 2 and back (-449.0 ps in func with sign-off's
-constraints at SS on run W's global route). The head register now keeps
-the class predecoded (commit `11d87fe`, 12 bits a stream), which still
-overflowed there in the 36 um band (run X: 25 extra rounds, 31 nets
-detoured, -345.6 ps in the flow's own mode). Run V's RTL built again on
-this machine (run B2) reproduces run V's global route to the micrometre,
-so the head register change, not the machine, crowds the band. The north
-band is now 42 um and the outline 683.0 x 142.3 um at 4.8:1 with 4.69 um
-channels (commit `039b025`). Run Y, the engine rebuilt by make with both,
-reads -93.1 ps over 308 endpoints in func with sign-off's constraints at
-SS on its global route (7 extra rounds, 876,357 um; run V: -63.0 ps over
-344); its worst paths are logic from stream 0's hold queue turn into the
-ingress count and the grant into the look-up data, with no detour. Its
-route stage was still in its first detailed route after two and a half
-hours (180 violations after 16 iterations; run V's whole route stage took
-58 minutes) and was stopped when this was landed, so no database with
-the current RTL and floorplan has been routed or signed off. `make
-cse-final` takes it up again from the global route.
+This pass mended three RTL faults, each with a test that fails on the
+RTL of commit `67bd384` and passes on `73c1b65` (commit `eb81a5a`):
+
+- tile: an operation took a configuration field from two different
+  cycles, so a doorbell of 6 packets could be answered with a count of
+  0xEFC0. Stage 1 now keeps one copy of the configuration for the whole
+  operation (tile run `+test=config_change`).
+- APB slave: an APB reset that cut a `MIG_CMD` or `OWNER` handshake short
+  let the core's late answer complete the next transfer, and
+  `MIG_STATUS.busy` could read 0 while a migration that the cut command
+  started was running. After an APB reset the slave now answers no
+  transfer until a flush handshake shows the core's command port idle,
+  and busy is restored before the first answer (sweeps in the engine's
+  `+test=reset_apb` and `+test=test_mode`).
+- migration controller: a command accepted in the cycle the previous
+  migration ended lost its busy (a sweep in `+test=migrate_refuse`).
+
+The RTL of both levels was frozen at commit `c093e68` (*Connection state
+engine plan*, after the table of levels): a later RTL change needs a
+reason from a report, a review or a failing test. The APB slave registers
+every input before any logic (commit `a6e20f3`), for run O's capture-mode
+miss into the read data register (-565.0 ps). The crossbar's requests are
+registered one-hot tile masks and each hold queue entry's bucket bits
+have a clock gate of their own (commit `d6ffd81`), for run R's request
+and grant loop (-82.5 ps). A stream's hold queue turn and the migration
+controller's look-up of a command are registers (commit `c283950`), for
+the two worst paths on run T's global route. The head register's
+predecoded bucket class (commits `a00fe9b` and `11d87fe`) crowded the
+north band's global route and, in run Y's 42 um band, routed far slower
+and read 30 ps worse than run V; commit `7110fdf` returns to run V's
+steering RTL and floorplan (record *Engine top, fourteenth pass*). None
+of these changes what the engine does on any cycle: `make lockstep` runs
+every test of the top's testbench on the RTL of commit `dda658c`, with the
+three fault mends applied to it (`tests/cases/lockstep_fixes.patch`), and
+on the current RTL side by side, and finds every output and every probed
+register equal on every cycle. The mends themselves change what the
+engine does, as their tests show.
+
+The top's power grid stage now writes the bump feed points that sign-off's
+drop analysis reads and stops while `signoff/cse.bumps.toml` holds others
+(commit `74632ea`); for run V's outline, which run Z has again, the two
+are equal.
 
 Run V's route stage took 3,494 s and its mode ECO 3,225 s; from its
 floorplan to the end of the checks the top took three and a quarter
-hours at twelve threads (the checks at fourteen).
-
-Of the project's own checks on run V, run by the same `make signoff`
-call, the chain lengths (1,312 to 1,343 flops), the shift edges (largest
-25.2%), the SLVT share (4.3%), the four-state run of the final netlist
-and the scan shift simulation of all 32 chains (42,556 flops, reset
-released and held low) pass; so do the tile's four-state, scan shift and
-SLVT checks. Flat timing fails on the sign-off's setup miss and also reads
-hold -10.4 ps at SS on bank 6's read data into tile 6's registers (run U:
--11.7 ps), a path that the top's sign-off reads through the tile's
-Liberty view; at FF it passes (+0.6 ps). The drop at 1.25 times the
-heavier load (shift, 113.2 mW) is 1.18% for top and tile together (VSS in
-shift; the top's worst 1.69%, VSS in func; estimate, the bank's power an
-assumed 5 mW) against 3%: pass. The call ended with `signoff: failed:
-signoff-top flat-timing`.
-
-The RTL of both levels was frozen at commit `c093e68`
-(*Connection state engine plan*, after the table of levels): a later RTL change needs
-a reason from a report, a review or a failing test. Five have been made.
-The APB slave registers every input before any logic (commit `a6e20f3`),
-since run O's capture-mode sign-off put the APB address into the read data
-register at -565.0 ps; a plain APB transfer now has one wait state. The
-crossbar's requests are registered one-hot tile masks and each hold queue
-entry's bucket bits have a clock gate of their own (commit `d6ffd81`), for
-the request and grant loop of run R's sign-off (-82.5 ps) and of every
-global-route trial of the tenth pass, and for run S's latest registers.
-A stream's hold queue turn and the migration controller's look-up of a
-command are registers (commit `c283950`), for the two worst paths on run
-T's global route (record *Engine top, eleventh pass*). Each stream's head
-register keeps its bucket's class and entry one-hot beside the event
-(commit `a00fe9b`), so that the owner table's read has no decoder after
-the register, for run V's worst setup family at sign-off, where the
-5-to-32 class decode took about 480 ps (record *Engine top, thirteenth
-pass*). Since commit `11d87fe` the head register keeps the class
-predecoded instead (bits 4:3 and 7:5, each one-hot, 12 bits a stream) and
-the entry binary, because the full one-hot form (40 bits a stream)
-overflowed the north band's global route. None of them
-changes what the engine does on any cycle: `make lockstep` runs every
-test of the top's testbench on the RTL of commit `dda658c` and on the
-current RTL side by side and finds every output and every probed register
-equal on every cycle.
+hours at twelve threads (the checks at fourteen). Run Z's route stage
+takes longer (above).
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, func and capture | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | tile: setup +119.1 ps at SS, hold +4.1 ps at FF (sources unchanged since `3d84ec9`, signed off by `make signoff` at `b6f54f6`) | tile sign-off, twelfth pass |
+| clock, func and capture | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | tile: setup +124.1 ps at SS, hold +2.6 ps at FF (sources of `7fad575`, signed off at `bd58adf`) | tile sign-off, fifteenth pass |
 | | | top, run V with the two-round mode ECO: setup -40.5 ps at SS (53 endpoints), hold met at every corner (+3.4 ps at FF) in func; capture the same but hold +2.1 ps at FF (RTL of `c283950`, flow of `b6f54f6`, estimate) | top sign-off, twelfth pass |
-| shift | four 200 MHz phases, 150 ps uncertainty | tile: setup +2,663.3 ps, hold +4.1 ps at FF | tile sign-off, twelfth pass |
+| shift | four 200 MHz phases, 150 ps uncertainty | tile: setup +2,650.2 ps, hold +2.6 ps at FF | tile sign-off, fifteenth pass |
 | | | top, run V: setup -15.1 ps at SS (13 endpoints), hold met at every corner (+4.1 ps at FF) (estimate) | top sign-off, twelfth pass |
 | tile throughput | one event every two cycles (495 per kcycle) | 500 per kcycle | tile bench, `+test=workload` |
 | engine throughput | two events per cycle (1,980 per kcycle) | 2,000 per kcycle | engine bench, `+test=workload` |
 | credit loop to tiles 0 and 7 | 8 cycles or fewer | tiles 0 and 7 each take 500 and 499 events per kcycle (a longer loop would throttle them) | engine bench, `+test=credit_end` |
 | outline | about 5:1, tiles in one row | 681.8 x 136.4 um, 5.00:1 | top second pass |
-| tile utilization | 58% | 58.7% routed | tile sign-off |
-| channels between tiles | at most 12 um | 4.53 um | top second pass |
+| tile utilization | 58% | 59.6% routed: missed by 1.6 points (hold buffers for the bank's lead) | tile sign-off, fifteenth pass |
+| channels between tiles | at most 12 um | 4.53 um (run V); 3.62 um with the wider tile (run Z) | top second pass, fifteenth pass |
 | layers | tile M1 to M6, top to M7, M8 and M9 power | tile routes M2 to M6; top, run V, routes M2 to M7 (372 um on M7; routing check passes) | tile sign-off, top twelfth pass |
 | SLVT share | at most 25% of cells | tile 4.1%; engine 4.3% (9,267 of 216,695 cells, run V) | `make check-vt-share-tile`, `make check-vt-share-top` |
-| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.29% (sign-off, limit 0.5%); top and tile together 1.18% (VSS in shift; top's worst 1.69%, VSS in func; run V, estimate: the bank's power is an assumed 5 mW) | tile sign-off, `make ir-heavy` |
+| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.23% (sign-off, limit 0.5%); top and tile together 1.18% (VSS in shift; top's worst 1.69%, VSS in func; run V, estimate: the bank's power is an assumed 5 mW) | tile sign-off, `make ir-heavy` |
 | scan: flops per shift edge | at most 30% | 25.2% (10,740 of 42,556 on phase 2, run V) | `make check-shift-edges`, top twelfth pass |
 | scan: chain lengths | within 5% | 1,312 to 1,343 flops, 2.3% of the longest (run V) | `make cse-check-scan`, top twelfth pass |
 | scan: shift hold | met at SS and FF across phases | tile met; top met at every corner (run V, estimate); all 32 chains shift in simulation of the final netlists of run V | tile sign-off, top twelfth pass, `make scan-shift-top` |
-| cells | about 24,000 per tile, 16,000 top | tile 14,016 synthesized, 19,802 routed; top 40,208 synthesized at `c283950`, 58,279 placed (sign-off's bar is 1.5 times the 32,000 of its limits); engine 216,695 cells without fill, decap and taps (run V) | tile sign-off, top twelfth pass |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | tile 100%, 100%, 27/30, 16/20; top 100%, 99.5%, 27/30, 17/20 (run V's sign-off, RTL of `c283950`) | CI function runs, top twelfth pass |
+| cells | about 24,000 per tile, 16,000 top | tile 14,213 synthesized, 20,735 routed; top 40,208 synthesized at `c283950`, 58,279 placed (sign-off's bar is 1.5 times the 32,000 of its limits); engine 216,695 cells without fill, decap and taps (run V) | tile sign-off, top twelfth pass |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | tile 100%, 100%, 27/30, 16/20 (tile sign-off at `bd58adf`); top 100%, 99.5%, 27/30, 17/20 (run V's sign-off, RTL of `c283950`) | tile sign-off, fifteenth pass; CI function runs, top twelfth pass |
 
 Figures marked as estimates rest on the tile's abstract and Liberty or on
-the bank's typical-only model. The top's figures of run V come from the
-sign-off run on its final database and from the project's checks on it
+the bank's typical-only model. The top's sign-off figures are run V's:
+the sign-off run on its final database and the project's checks on it
 (RTL of commit `c283950`, flow of commit `b6f54f6`, built by make from
-its floorplan through the final stage, synthesis unchanged; sign-off and
-checks by `make signoff` at commit `b6f54f6`, the top's sign-off again at
-`5f83ced`; record *Engine top, twelfth pass*); the tile's from its build of the sources unchanged since commit
-`3d84ec9` and its sign-off in the same `make signoff` call. The figures
-of runs W and A (RTL of commit `a00fe9b`, flow of commit `31747d8`) stop
-at the global route and are in the thirteenth pass's record; those of runs
-X, B2 and Y (RTL of commit `11d87fe`, of `c283950` for B2, floorplan of
-commit `039b025` for Y) stop at the global route too and are in the
-fourteenth pass's record. README and
-records as of the commit that carries them. The run records in `runs/`
-give the reports behind each figure, and
+its floorplan through the final stage; sign-off and checks by `make
+signoff` at commit `b6f54f6`, the top's sign-off again at `5f83ced`;
+record *Engine top, twelfth pass*). The tile's figures come from its
+build of the sources of commit `7fad575` and its sign-off runs of the
+fifteenth pass (record at `bd58adf`). Run Z's figures (RTL of commit
+`73c1b65`, flow of commit `7e4aa84`) stop at its global route and are in
+the fifteenth pass's record; those of runs W, A, X, B2 and Y stop at the
+global route too and are in the thirteenth and fourteenth passes'
+records. README and records as of the commit that carries them. The run
+records in `runs/` give the reports behind each figure, and
 `runs/runs.csv` has one row per stage of each run.
 
 ## Building and testing
@@ -199,7 +184,7 @@ it). It runs the lock check, the function group of the sign-off command
 with coverage and mutants at both levels, the tile through global
 placement, `signoff run --early` on both levels, the floorplan and scan
 check, the four-state runs and the negative test of each of the project's
-own checks, and the lock-step RTL comparison with its negative run. It took 17 minutes on 6 threads in a clean clone with an empty HOME, beside the route stage of the top (commit `adc7190`, 18 passed, 0 failed).
+own checks, and the lock-step RTL comparison with its negative run. It took 17 minutes on 6 threads in a clean clone with an empty HOME, beside the clock tree stage of the top (commit `bd58adf`, 18 passed, 0 failed).
 
 The project needs these tools on the machine: the sign-off command
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Yosys
@@ -216,9 +201,10 @@ package).
 | `make signoff-tile` | the full sign-off of the tile |
 | `make signoff` | every level to GDS, the sign-off command on each and the project's own checks, in that order, since flat timing and the drop check read the top's sign-off run; hours, outside CI. Run V's sign-off and checks were run by one call on a build that make had just brought up to date (49 minutes at fourteen jobs, record *Engine top, twelfth pass*); it has not been run as one call from an empty build folder, which takes the tile's and the top's whole flows first (on the machine of the thirteenth pass the tile took about 30 minutes, and the top from its floorplan to its global route about 72) |
 | `make cse-cts` | the top through its clock tree |
+| `make cse-bumps` | copies the bump feed points that the top's power grid stage wrote into `signoff/cse.bumps.toml`; the stage fails while the committed points differ from its grid's |
 | `make cse-eco` | the top's mode ECO on its routed database, in two rounds (`cse_ECO_ROUNDS`): timing tables in every sign-off mode and corner, hold strings, hold buffers moved off setup misses, slew fixes and a new route of the signal nets, the clock nets keeping their wires (`flow/scripts/eco_time.tcl`, `eco_modes.tcl`), about 27 minutes a round on run V |
 | `make checks` | four-state runs and the scan shift simulation of the routed tile |
-| `make lockstep`, `make lockstep-negative` | every test of the top's testbench on the current RTL and on the RTL of commit `dda658c` side by side, outputs and probed registers compared on every cycle; and the same check failing on a fault put in by hand (both in CI) |
+| `make lockstep`, `make lockstep-negative` | every test of the top's testbench on the current RTL and on the RTL of commit `dda658c` with the fault mends of `tests/cases/lockstep_fixes.patch` applied, side by side, outputs and probed registers compared on every cycle; and the same check failing on a fault put in by hand (both in CI) |
 | `make cse-scan-view`, `make scan-shift-top`, `make check-shift-edges`, `make check-vt-share-top` | the engine's chain description from the routed top, its shift simulation and its chain, edge and Vt checks |
 | `make check-bank-pin-gaps` | the stand-in for the top's drc row: every M4.S.2 marker of the top's sign-off run between a signal pin and a supply pin of the kit's bank LEF (`scripts/check_bank_pin_gaps.py`); its negative run is in CI |
 | `make flat-timing`, `make ir-heavy` | flat timing of the engine and the drop at 1.25 times the heavier load; both need the routed top and fail plainly without it, and fail when the sign-off run they read judged another database |
