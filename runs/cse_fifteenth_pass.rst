@@ -205,3 +205,28 @@ shorts on M2; why it takes twice as long as run V's was not read. The
 route stage's own timing ECO found func at SS at -87.0 ps (flow's
 constraints) and hold at -40.3 ps at FF, added 157 hold buffers and 2,591
 new or resized cells, and routes every signal net again.
+
+The route stage took 6,441 s (run V: 3,494 s), since both of its
+detailed routes took about 50 minutes. The mode ECO's first round timed
+the routed database in every sign-off mode and corner, one corner a
+session with the flow's extraction, before its edits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at SS / TT / FF
+   * - func
+     - -43.2 ps, 295 endpoints, TNS -4,433 ps (run V: -56.8 ps over 66)
+     - +7.5 / -13.8 / -28.3 ps (970 endpoints at FF)
+   * - capture
+     - as func
+     - -37.3 ps (72) / -46.6 ps (158) / -54.9 ps (1,064)
+   * - shift
+     - +8.4 ps (run V: -20.0 ps)
+     - -20.0 ps (12) / -13.8 ps (9) / -24.9 ps (650)
+
+The hold misses are what the mode ECO's two rounds are for; on run V the
+first round's tables read hold -78.9 ps in capture at SS and the second
+round met hold in every mode.
