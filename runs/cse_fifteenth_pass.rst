@@ -230,3 +230,21 @@ session with the flow's extraction, before its edits:
 The hold misses are what the mode ECO's two rounds are for; on run V the
 first round's tables read hold -78.9 ps in capture at SS and the second
 round met hold in every mode.
+
+What this pass leaves
+---------------------
+
+- The engine is not signed off, and every figure of the top's sign-off is
+  still run V's. Run Z's mode ECO was in its first round when this was
+  landed; ``make cse-final`` takes it up from its saved stages, and
+  ``make signoff`` then runs both levels' sign-off, flat timing and the
+  other checks. Whether flat timing's bank read hold passes is known only
+  from the scratch session on the tile's views above.
+- The tile's utilization is 1.6 points over the specification's 58%,
+  which the single SS-set read hold budget causes.
+- Why run Z's detailed routes take twice run V's time was not read. Runs Y
+  and Z both have the flow's fanout limit of commit ``31747d8``, which run
+  V did not, and run Z's channels are 3.62 um against run V's 4.53 um;
+  neither was tested.
+- ``make check-bank-pin-gaps`` has still run only on its test cases, and
+  the drc ``tool:`` row has not been tried with sign-off 1.6d.

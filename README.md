@@ -37,12 +37,16 @@ pass*) is the top rebuilt by make from synthesis with the RTL of commit
 `73c1b65`, run V's steering RTL and floorplan (commit `7110fdf`) and the
 tile above, at twelve threads. On its global route it reads -49.9 ps over
 218 endpoints in func with sign-off's constraints at SS (run V: -63.0 ps
-over 344), with no overflow after 4 extra rounds. Its first detailed
-route ended with 0 violations after about 50 minutes, twice run V's time;
-the route stage's own timing ECO then routes every signal net again, and
-the mode ECO and the final stage follow. They were still running when
-this was landed, so every sign-off figure of the top below is still run
-V's, whose RTL lacks the three mends.
+over 344), with no overflow after 4 extra rounds. Its route stage took
+6,441 s (run V: 3,494 s), each of its two detailed routes about 50
+minutes and ending with 0 violations. Timed in every sign-off mode and
+corner by the mode ECO's first round, the routed database reads func
+setup -43.2 ps at SS over 295 endpoints (run V at the same point: -56.8
+ps over 66), shift setup met, and hold misses up to -54.9 ps at FF in
+capture, which the mode ECO's rounds are there to repair. The mode ECO
+and the final stage were still running when this was landed, so every
+sign-off figure of the top below is still run V's, whose RTL lacks the
+three mends.
 
 Run V (record *Engine top, twelfth pass*) is the top built by make from
 its floorplan with the RTL of commit `c283950` and the flow of commit
