@@ -231,6 +231,12 @@ The hold misses are what the mode ECO's two rounds are for; on run V the
 first round's tables read hold -78.9 ps in capture at SS and the second
 round met hold in every mode.
 
+On these tables the first round took 50 hold buffers out of chains on
+setup misses, put 4,794 delay buffers in 3,592 strings (3,438 hold
+endpoints repaired at their pin, 154 on their path) and sized up 15 slew
+drivers, 4,809 new or resized cells in all, and routed the signal nets
+again in about 47 minutes, with 0 violations and 0 antenna violations.
+
 What this pass leaves
 ---------------------
 
