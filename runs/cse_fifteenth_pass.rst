@@ -236,6 +236,12 @@ setup misses, put 4,794 delay buffers in 3,592 strings (3,438 hold
 endpoints repaired at their pin, 154 on their path) and sized up 15 slew
 drivers, 4,809 new or resized cells in all, and routed the signal nets
 again in about 47 minutes, with 0 violations and 0 antenna violations.
+The second round's tables, on that route, read hold met at SS and TT in
+every mode and -8.0 ps at FF (13 endpoints), but func setup at SS fell to
+-64.3 ps over 380 endpoints (TNS -5,881 ps; run V at the same point:
+-39.3 ps over 58), and shift setup to -11.3 ps on one endpoint. Which
+paths the first round's delay strings and new route lengthened was not
+read. The second round was routing when this was landed.
 
 What this pass leaves
 ---------------------

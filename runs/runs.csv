@@ -183,3 +183,4 @@ cse_fifteenth_pass,cse,"run Z, global route, sign-off func",-49.9,-3959.4,-9.9,0
 cse_fifteenth_pass,cse,"run Z, routed, flow's own mode",-43.2,-4449.3,7.5,,0,,8b34d0c,"run Z route stage, 6,441 s (run V 3,494 s): first detailed route 0 violations after 8 iterations (34,893 after the first); its timing ECO before: -87.0 at SS, hold -40.3 at FF; 157 hold buffers, 2,591 new or resized cells; every signal net routed again (0 violations, 816,382 um); after: hold -28.3 at FF"
 cse_fifteenth_pass,cse,"run Z, mode ECO round 1 tables",-43.2,-4433.2,-54.9,,,,8b34d0c,"run Z's 5_route timed by eco_time.tcl in every sign-off mode and corner (one corner a session, flow's extraction): func setup -43.2 at SS (295 endpoints; run V's round 1 -56.8 over 66), hold -13.8 at TT (58) and -28.3 at FF (970); capture hold -37.3 at SS (72), -54.9 at FF (1,064); shift setup +8.4 at SS (run V -20.0), hold -20.0 at SS (12), -24.9 at FF (650)"
 cse_fifteenth_pass,cse,mode ECO round 1,,,,,0,,c8d0b1b,"run Z; edits on round 1's tables: 50 hold buffers taken out of chains on setup misses, 4,794 delay buffers in 3,592 strings (3,438 hold endpoints repaired at their pin, 154 on their path), 15 slew drivers sized up, 4,809 new or resized cells; signal nets routed again in about 47 minutes, 0 violations, 0 antenna violations"
+cse_fifteenth_pass,cse,mode ECO round 2 tables,-64.3,-5881.3,-8.0,,,,389de17,"run Z; round 1's route timed in every mode and corner: func and capture setup -64.3 at SS (380 endpoints; run V's round 2 tables -39.3 over 58); hold met at SS and TT in every mode, -8.0 at FF (13 endpoints in func and capture, 3 in shift); shift setup -11.3 at SS (1); 13 slew pins at SS"
