@@ -239,7 +239,9 @@ again in about 47 minutes, with 0 violations and 0 antenna violations.
 The second round's tables, on that route, read hold met at SS and TT in
 every mode and -8.0 ps at FF (13 endpoints), but func setup at SS fell to
 -64.3 ps over 380 endpoints (TNS -5,881 ps; run V at the same point:
--39.3 ps over 58), and shift setup to -11.3 ps on one endpoint. Which
+-39.3 ps over 58), and shift setup to -11.3 ps on one endpoint. The
+misses are the streams' look-up data and look-up owner registers (worst
+stream 2's ``lookup_data[46]``, -64.3 ps, then -46.0 ps); which of their
 paths the first round's delay strings and new route lengthened was not
 read. The second round was routing when this was landed.
 
