@@ -12,6 +12,8 @@ cse_THREADS ?= 12
 cse_MODE_ECO ?= 1
 # Two rounds: the second repairs what the first round's new route moved (eco_modes.tcl).
 cse_ECO_ROUNDS ?= 2
+# Then a flavour pass: cells on setup paths take their SLVT twin in place, with every wire kept (eco_modes.tcl, 4).
+cse_ECO_SWAP ?= 1
 export TMPDIR := /tmp
 
 .PHONY: all ci signoff

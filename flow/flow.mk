@@ -70,7 +70,9 @@ flow_command_route_eco = if [ -n "$$FLOW_ROUTE_ECO" ]; then \
 # between route and final, in LEVEL_ECO_ROUNDS rounds (1 unless set): each round writes one timing table for each
 # sign-off mode and corner, each in a session of its own (eco_time.tcl, one thread each, side by side), then
 # makes the edits and routes again (eco_modes.tcl). The first round starts from 5_route, every later one from the
-# round before it; each writes 5_eco. The level's final stage then starts from 5_eco, else from 5_route.
+# round before it; each writes 5_eco. A level with LEVEL_ECO_SWAP = 1 then has a flavour pass: new tables on 5_eco,
+# and eco_modes.tcl with FLOW_ECO_SWAP_ONLY = 1, which swaps cells on setup paths to a faster flavour of the same
+# footprint and keeps every wire. The level's final stage then starts from 5_eco, else from 5_route.
 flow_routed = $(if $($(1)_MODE_ECO),5_eco,5_route)
 flow_command_eco = for round in $$(seq 1 $$FLOW_ECO_ROUNDS); do \
 	from=$$([ $$round = 1 ] && echo 5_route || echo 5_eco); echo "eco round $$round from $$from"; \
@@ -81,7 +83,16 @@ flow_command_eco = for round in $$(seq 1 $$FLOW_ECO_ROUNDS); do \
 	$(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_time.tcl > $$FLOW_BUILD/logs/eco_time_r'$$round'_$${0}_$$1.log 2>&1 \
 	|| { echo "eco_time $$0 $$1 failed"; tail -5 $$FLOW_BUILD/logs/eco_time_r'$$round'_$${0}_$$1.log; exit 255; }' && \
 	FLOW_ECO_FROM=$$from FLOW_ECO_ROUND=$$round FLOW_ECO_TABLES=$$FLOW_BUILD/eco/round$$round $(OPENROAD) -no_init -no_splash -exit \
-	flow/scripts/eco_modes.tcl || exit 1; done
+	flow/scripts/eco_modes.tcl || exit 1; done && \
+	if [ -n "$$FLOW_ECO_SWAP" ]; then round=$$(( FLOW_ECO_ROUNDS + 1 )); echo "eco flavour pass from 5_eco"; \
+	mkdir -p $$FLOW_BUILD/eco/round$$round && rm -f $$FLOW_BUILD/eco/round$$round/*.tsv && \
+	for mode in $$FLOW_MODES; do for corner in $$FLOW_VIEW_CORNERS; do echo $$mode $$corner; done; done | \
+	xargs -P 9 -L 1 sh -c 'THREADS=1 FLOW_ECO_MODE=$$0 FLOW_ECO_CORNER=$$1 FLOW_ECO_FROM=5_eco \
+	FLOW_ECO_TABLE=$$FLOW_BUILD/eco/round'$$round'/$${0}_$$1.tsv \
+	$(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_time.tcl > $$FLOW_BUILD/logs/eco_time_r'$$round'_$${0}_$$1.log 2>&1 \
+	|| { echo "eco_time $$0 $$1 failed"; tail -5 $$FLOW_BUILD/logs/eco_time_r'$$round'_$${0}_$$1.log; exit 255; }' && \
+	FLOW_ECO_FROM=5_eco FLOW_ECO_ROUND=$$round FLOW_ECO_SWAP_ONLY=1 FLOW_ECO_TABLES=$$FLOW_BUILD/eco/round$$round \
+	$(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_modes.tcl || exit 1; fi
 flow_command_final = $(OPENROAD) -no_init -no_splash -exit flow/scripts/final.tcl \
 	&& $(call flow_command_report,6_final) && $(call flow_command_clock_report,6_final) \
 	&& $(call flow_command_stream,6_final) && $(call flow_command_route_picture,6_final)
@@ -119,8 +130,8 @@ define flow_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@export THREADS=$(call flow_threads,$(1)) FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_RTL="$($(1)_RTL)" FLOW_SDC="$($(1)_SDC)" \
 	    FLOW_MODES="$($(1)_MODES)" FLOW_HOLD_MODES="$($(1)_HOLD_MODES)" FLOW_ROUTE_ECO="$($(1)_ROUTE_ECO)" FLOW_ECO_MODES="$($(1)_ECO_MODES)" FLOW_MACRO_LEFS="$($(1)_LEFS)" FLOW_MACRO_GDS="$($(1)_GDS)" FLOW_LEF_ONLY="$($(1)_LEF_ONLY)" \
-	    FLOW_ROUTED_STAGE=$(call flow_routed,$(1)) FLOW_ECO_ROUNDS=$(or $($(1)_ECO_ROUNDS),1) FLOW_DESIGN=$(or $($(1)_DESIGN),$(1)) FLOW_PICTURE_SIZE="$(or $($(1)_PICTURE_SIZE),300 560)" FLOW_VIEW_CORNERS="$(or $($(1)_CORNERS),SS)"; \
-	sum=$$({ echo "$(1) $(2) THREADS=$(call flow_threads,$(1)) $(if $(filter eco,$(2)),ECO_ROUNDS=$(or $($(1)_ECO_ROUNDS),1) )$$($(YOSYS) -V) $$($(OPENROAD) -version)"; \
+	    FLOW_ROUTED_STAGE=$(call flow_routed,$(1)) FLOW_ECO_ROUNDS=$(or $($(1)_ECO_ROUNDS),1) FLOW_ECO_SWAP="$($(1)_ECO_SWAP)" FLOW_DESIGN=$(or $($(1)_DESIGN),$(1)) FLOW_PICTURE_SIZE="$(or $($(1)_PICTURE_SIZE),300 560)" FLOW_VIEW_CORNERS="$(or $($(1)_CORNERS),SS)"; \
+	sum=$$({ echo "$(1) $(2) THREADS=$(call flow_threads,$(1)) $(if $(filter eco,$(2)),ECO_ROUNDS=$(or $($(1)_ECO_ROUNDS),1) ECO_SWAP=$($(1)_ECO_SWAP) )$$($(YOSYS) -V) $$($(OPENROAD) -version)"; \
 	    sha256sum $(call flow_inputs_$(2),$(1)); } | sha256sum | cut -d' ' -f1) || exit 1; \
 	if [ -f $(3) ] && [ "$$sum" = "$$(cat $(3).sha256 2>/dev/null)" ]; then \
 	    echo "$(1) $(2): inputs unchanged"; \

@@ -13,6 +13,8 @@
 #      cell input on its worst hold path whose setup slack pays. Where none pays for all, the string is as long as
 #      the best input pays for, and the endpoint is counted as left.
 #   3. The driver of every net over its slew limit is sized up, or the far half of its loads split off.
+#   4. Every cell on a setup path with less than eco_swap_slack of slack takes the fastest threshold flavour of
+#      its own footprint, unless it lies on a hold path that has little to spare.
 # Then only the new and resized cells are legalised, every signal wire except those of untouched clock nets is
 # taken off, and the level is routed again, globally and in detail, as the flow's route stage does. The database
 # is saved as 5_eco. A round with nothing to change saves the database as it was.
@@ -22,6 +24,9 @@
 #   FLOW_ECO_FROM       the database edited: 5_route, or 5_eco in a later round
 #   FLOW_ECO_ROUND      the round, 1 unless set
 #   FLOW_ECO_PLAN_ONLY  1: stop once the edits are made and counted, before legalisation; nothing is saved
+#   FLOW_ECO_SWAP_ONLY  1: edit 4 alone, the pass after the last round: the flavours share footprint and pin
+#                       shapes, so the cells stay where they are, every wire stays as routed, and the database is
+#                       saved as 5_eco without a new route
 
 source flow/scripts/common.tcl
 set tables $::env(FLOW_ECO_TABLES)
@@ -140,6 +145,15 @@ foreach corner $corners {
         $hold_step($corner) [llength $delays]]
 }
 puts [format "eco_modes: %s at %s: %.1f ps a buffer for setup (upper decile)" $string_cell $setup_corner $setup_step]
+
+# The pass after the last round makes edit 4 alone: edits 1 to 3 find no hold buffer, hold miss or slew line.
+set swap_only [expr {[info exists ::env(FLOW_ECO_SWAP_ONLY)] && $::env(FLOW_ECO_SWAP_ONLY) eq "1"}]
+if {$swap_only} {
+    array unset buffer_master
+    array unset hold_slack
+    array unset slew_over
+    puts "eco_modes: flavour pass, edit 4 alone"
+}
 
 # Netlist helpers
 # Timing names bus indices as name[3]; the database keeps them escaped, name\[3\].
@@ -550,46 +564,8 @@ foreach pin [lsort [array names slew_over]] {
 }
 puts "eco_modes: $sized slew drivers sized up, $split_nets nets split; [llength $slew_left] pins left: $slew_left"
 
-if {[info exists ::env(FLOW_ECO_PLAN_ONLY)] && $::env(FLOW_ECO_PLAN_ONLY) eq "1"} {
-    puts "eco_modes: plan only, nothing legalised, routed or saved"
-    exit 0
-}
-
-# Only new and resized cells are legalised
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend changed $name
-    }
-}
-if {![llength $changed]} {
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    puts "eco_modes: nothing to change, the database is saved as it was routed"
-    save_stage 5_eco
-    exit 0
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "eco_modes: [llength $changed] new or resized cells"
-
-# Every signal net is routed again from a new global route; the clock nets keep their wires
-# On run Q the new route of every net moved the clock of stream 2's hold queue data registers by 40 ps (one leaf
-# net's delay from 57.2 to 85.9 ps), which made most of the hold misses that sign-off then found. The edits here
-# touch no clock net unless a changed cell sits on it, so the clock wires stay as they were timed, and the
-# detailed route takes them as routed. A clock net is one upstream of a register's, clock gate's or block's clock
-# pin through buffers, inverters, clock gates and clock multiplexers.
+# A clock net is one upstream of a register's, clock gate's or block's clock pin through buffers, inverters, clock
+# gates and clock multiplexers.
 proc eco_clock_nets {block} {
     set nets [dict create]
     set queue {}
@@ -627,6 +603,152 @@ proc eco_clock_nets {block} {
     }
     return $nets
 }
+# Cells that drive clock nets, which edit 4 leaves alone (timing names)
+set clock_cells_of [dict create]
+dict for {net_name -} [eco_clock_nets $block] {
+    set net [$block findNet $net_name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set clock_cells_of [string map {\\[ [ \\] ]} [[$iterm getInst] getName]] 1 }
+    }
+}
+
+# 4. Setup: faster threshold flavours
+# The setup misses of run Z's routed top started from registers clocked 66 to 110 ps after the registers that they
+# reach (stream 2's hold queue head valid into its look-up data, stream 1's head bucket into its look-up owner),
+# over 20 to 30 cells, a third of them RVT. The route stage's repair had brought them from -87 to -43 ps in the
+# flow's own mode; the first round's new route took them to -64 ps. Every cell with an input under eco_swap_slack
+# of setup slack (the worst over the modes at the setup corner) takes the SLVT cell of its own name and footprint.
+# A faster cell also takes hold from every path through it, so a cell is left as it is where any of its inputs lies
+# on an endpoint's worst hold path under eco_path_slack (25 ps, any mode and corner, eco_time.tcl); registers,
+# clock gates, hardened blocks, hold buffers and the cells of clock nets are left too. At the fast corner a cell's
+# whole delay is about 10 to 20 ps, so a faster flavour is expected to take a few ps from a path there (an
+# estimate: the next round's tables, and sign-off, read the result).
+set eco_swap_slack 20.0
+set swap_flavour SL
+proc eco_same_footprint {old new} {
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} { return 0 }
+    foreach mterm [$old getMTerms] {
+        set other [$new findMTerm [$mterm getName]]
+        if {$other eq "NULL"} { return 0 }
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set other_boxes {}
+        foreach mpin [$other getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend other_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[lsort $boxes] ne [lsort $other_boxes]} { return 0 }
+    }
+    return 1
+}
+set on_hold_path [dict create]
+foreach end [array names hold_path] {
+    foreach pin $hold_path($end) {
+        dict set on_hold_path [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
+    }
+}
+set swap_cells [dict create]
+foreach pin [array names pin_setup] {
+    if {$pin_setup($pin) >= $eco_swap_slack} continue
+    set split [string last / $pin]
+    if {$split < 0} continue
+    dict set swap_cells [string range $pin 0 [expr {$split - 1}]] 1
+}
+set swapped 0
+set swap_held 0
+set swap_kept 0
+set footprint_ok [dict create]
+foreach name [lsort [dict keys $swap_cells]] {
+    if {[regexp {^(hold[0-9]+|eco_hold.*)$} $name] || [string match clkbuf* $name] || [string match clock_* $name]} {
+        incr swap_kept
+        continue
+    }
+    if {[dict exists $on_hold_path $name]} { incr swap_held; continue }
+    set inst [eco_inst $name]
+    if {[eco_is_register $inst]} { incr swap_kept; continue }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavour] || $flavour eq $swap_flavour
+        || [dict exists $clock_cells_of $name]} {
+        incr swap_kept
+        continue
+    }
+    set new_name ${base}_ASAP7_75t_$swap_flavour
+    set skip 0
+    foreach pattern $synth_dont_use {
+        if {[string match $pattern $new_name]} { set skip 1 }
+    }
+    set new_master [[ord::get_db] findMaster $new_name]
+    if {$skip || $new_master eq "NULL"} { incr swap_kept; continue }
+    if {![dict exists $footprint_ok $master]} {
+        dict set footprint_ok $master [eco_same_footprint [$inst getMaster] $new_master]
+    }
+    # In the flavour pass the wires stay as routed, so the new cell must have the old one's pin shapes.
+    if {$swap_only && ![dict get $footprint_ok $master]} { incr swap_kept; continue }
+    $inst swapMaster $new_master
+    incr swapped
+}
+puts "eco_modes: $swapped cells on setup paths under $eco_swap_slack ps to their SLVT flavour; $swap_held left on hold paths, $swap_kept registers, clock, hold, already SLVT or without a twin"
+
+if {[info exists ::env(FLOW_ECO_PLAN_ONLY)] && $::env(FLOW_ECO_PLAN_ONLY) eq "1"} {
+    puts "eco_modes: plan only, nothing legalised, routed or saved"
+    exit 0
+}
+
+# The flavour pass saves the database with its wires as routed: every changed cell is a swap in place
+if {$swap_only} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} { error "eco_modes: the flavour pass added $name" }
+        lassign [dict get $cells_before $name] location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            error "eco_modes: the flavour pass moved $name"
+        }
+    }
+    if {[llength [$block getInsts]] != [dict size $cells_before]} { error "eco_modes: the flavour pass removed cells" }
+    save_stage 5_eco
+    puts "eco_modes: flavour pass saved as 5_eco, $swapped cells swapped, wires as routed"
+    exit 0
+}
+
+# Only new and resized cells are legalised
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $name
+    }
+}
+if {![llength $changed]} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco_modes: nothing to change, the database is saved as it was routed"
+    save_stage 5_eco
+    exit 0
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco_modes: [llength $changed] new or resized cells"
+
+# Every signal net is routed again from a new global route; the clock nets keep their wires
+# On run Q the new route of every net moved the clock of stream 2's hold queue data registers by 40 ps (one leaf
+# net's delay from 57.2 to 85.9 ps), which made most of the hold misses that sign-off then found. The edits here
+# touch no clock net unless a changed cell sits on it, so the clock wires stay as they were timed, and the
+# detailed route takes them as routed (clock nets as eco_clock_nets finds them, above).
 set clock_nets [eco_clock_nets $block]
 set touched [dict create]
 foreach name $changed {
