@@ -13,7 +13,7 @@ IR_TOP_STAGES := 5_route 5_groute 4_cts 4_detail 4_place 3_pdn
 ir_run = FLOW_HOME=$(FLOW_HOME) python3 scripts/ir_heavy.py --top-db $(1) --tile-db $(IR_TILE_DB) \
 	--tile-lib $(IR_TILE_VIEWS)/cse_tile_$(IR_CORNER).lib --tile-spef $(IR_TILE_VIEWS)/cse_tile_$(IR_CORNER).spef \
 	--tile-report $(IR_SIGNOFF_TILE)/power/instances.tsv --top-report $(IR_SIGNOFF_TOP)/power/instances.tsv \
-	--flow-toml $(3) --corner $(IR_CORNER) --threads $(IR_THREADS) --work $(2) $(4)
+	--sources-toml $(3) --corner $(IR_CORNER) --threads $(IR_THREADS) --work $(2) $(4)
 
 # The routed top with its extracted parasitics, else a dry run on its newest placed or grid database. The power
 # reports come from the sign-off runs, which must have judged the current final databases (signoff_current.py).
@@ -26,7 +26,7 @@ ir-heavy:
 	    python3 scripts/signoff_current.py $(IR_SIGNOFF_TILE) $(IR_TILE_DB) \
 	        || { echo "ir-heavy: FAIL, the tile's power report in $(IR_SIGNOFF_TILE) is not of the current tile"; exit 1; }; \
 	    spef=$$(ls $(IR_SIGNOFF_TOP)/parasitics/$(IR_CORNER).spef $(BUILD)/cse/views/cse_$(IR_CORNER).spef 2>/dev/null | head -n 1); \
-	    $(call ir_run,$(BUILD)/cse/6_final.odb,$(IR_BUILD)/final,signoff/cse.flow.toml,--top-spef "$$spef"); \
+	    $(call ir_run,$(BUILD)/cse/6_final.odb,$(IR_BUILD)/final,signoff/cse.bumps.toml,--top-spef "$$spef"); \
 	else \
 	    database=""; \
 	    for stage in $(IR_TOP_STAGES); do \
@@ -34,7 +34,7 @@ ir-heavy:
 	    done; \
 	    [ -n "$$database" ] || { echo "ir-heavy: FAIL, the top has no database under $(BUILD)/cse"; exit 1; }; \
 	    echo "ir-heavy: DRY RUN, the top is not routed; using $$database"; \
-	    $(call ir_run,$$database,$(IR_BUILD)/dry,signoff/cse.flow.toml,--dry-run); \
+	    $(call ir_run,$$database,$(IR_BUILD)/dry,signoff/cse.bumps.toml,--dry-run); \
 	fi
 
 # The same analysis fed from one bump per rail at the west end must fail the 3% limit.

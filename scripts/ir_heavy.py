@@ -97,15 +97,15 @@ def write_power(path, powers):
             table.write(f"{name}\t{power:.6e}\n")
 
 
-def write_sources(flow_toml, voltage, work):
-    with open(flow_toml, "rb") as file:
+def write_sources(sources_toml, voltage, work):
+    with open(sources_toml, "rb") as file:
         power = tomllib.load(file).get("power", {})
     sources = power.get("sources", {})
     paths = {}
     for rail in RAILS:
         points = sources.get(rail)
         if not points:
-            fail(f"{flow_toml} gives no [power] sources for {rail}")
+            fail(f"{sources_toml} gives no [power] sources for {rail}")
         # Each feed point becomes a 1 um square, which takes the grid nodes of the top layer under it, or the
         # nearest one.
         paths[rail] = os.path.join(work, f"{rail}.vsrc")
@@ -175,7 +175,7 @@ def main():
     parser.add_argument("--top-spef", help="the top's parasitics; placement estimates without")
     parser.add_argument("--tile-report", help="the tile's power report (instances.tsv) from its workload")
     parser.add_argument("--top-report", help="the top's power report (instances.tsv) from the engine workload")
-    parser.add_argument("--flow-toml", default="signoff/cse.flow.toml")
+    parser.add_argument("--sources-toml", default="signoff/cse.bumps.toml")
     parser.add_argument("--corner", default="TT")
     parser.add_argument("--dry-run", action="store_true")
     parser.add_argument("--threads", type=int, default=2)
@@ -183,7 +183,7 @@ def main():
     args = parser.parse_args()
 
     for path, what in ((args.top_db, "the top's database"), (args.tile_db, "the tile's database"),
-                       (args.tile_lib, "the tile's Liberty"), (args.flow_toml, "the top's flow settings")):
+                       (args.tile_lib, "the tile's Liberty"), (args.sources_toml, "the top's bump feed points")):
         need(path, what)
     for path, what in ((args.tile_spef, "the tile's parasitics"), (args.top_spef, "the top's parasitics")):
         if path:
@@ -261,7 +261,7 @@ def main():
     print(f"ir-heavy: the heavier load is {heavier}; both are analysed")
 
     # Drops per load and rail
-    sources = write_sources(args.flow_toml, voltage, args.work)
+    sources = write_sources(args.sources_toml, voltage, args.work)
     results = {}
     for load in LOADS:
         top_out, top_worst = drop(args, f"top_{load}", args.top_db, scaled[load][0], sources, voltage, args.work,
