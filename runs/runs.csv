@@ -184,3 +184,11 @@ cse_fifteenth_pass,cse,"run Z, routed, flow's own mode",-43.2,-4449.3,7.5,,0,,8b
 cse_fifteenth_pass,cse,"run Z, mode ECO round 1 tables",-43.2,-4433.2,-54.9,,,,8b34d0c,"run Z's 5_route timed by eco_time.tcl in every sign-off mode and corner (one corner a session, flow's extraction): func setup -43.2 at SS (295 endpoints; run V's round 1 -56.8 over 66), hold -13.8 at TT (58) and -28.3 at FF (970); capture hold -37.3 at SS (72), -54.9 at FF (1,064); shift setup +8.4 at SS (run V -20.0), hold -20.0 at SS (12), -24.9 at FF (650)"
 cse_fifteenth_pass,cse,mode ECO round 1,,,,,0,,c8d0b1b,"run Z; edits on round 1's tables: 50 hold buffers taken out of chains on setup misses, 4,794 delay buffers in 3,592 strings (3,438 hold endpoints repaired at their pin, 154 on their path), 15 slew drivers sized up, 4,809 new or resized cells; signal nets routed again in about 47 minutes, 0 violations, 0 antenna violations"
 cse_fifteenth_pass,cse,mode ECO round 2 tables,-64.3,-5881.3,-8.0,,,,389de17,"run Z; round 1's route timed in every mode and corner: func and capture setup -64.3 at SS (380 endpoints; run V's round 2 tables -39.3 over 58); hold met at SS and TT in every mode, -8.0 at FF (13 endpoints in func and capture, 3 in shift); shift setup -11.3 at SS (1); 13 slew pins at SS"
+cse_sixteenth_pass,cse,"mode ECO trial, scratch",21.1,0,-8.0,,,,c96ab6e,"edit 4 alone (FLOW_ECO_SWAP_ONLY) on a copy of run Z's round-1 database with the fifteenth pass's round-2 tables: 2,065 cells to SLVT, wires kept; func setup at SS -64.3 to +21.1, shift -11.3 to +96.2; hold unchanged in every mode and corner read (-8.0 at FF); eco_time-style sessions, one mode and corner each"
+cse_sixteenth_pass,cse,mode ECO round 1,,,,,0,,c96ab6e,"run Z from 5_route, make cse-final; round 1 tables as in the fifteenth pass (func -43.2 at SS); 50 hold buffers out, 4,794 delay buffers in 3,592 strings, 15 slew drivers sized, 1,729 cells to SLVT (817 left on hold paths); 6,538 new or resized cells; 0 violations after 9 iterations, 818,421 um, 0 antenna"
+cse_sixteenth_pass,cse,mode ECO round 2 tables,20.3,0,-4.3,,,,c96ab6e,"run Z; round 1's route timed in every mode and corner: setup met (+20.3 at SS func and capture, +100.3 shift), hold -4.3 at FF (3 endpoints); round 2: 651 delay buffers in 650 strings, 5 slew drivers sized, 3 nets split, 0 swaps; 0 violations after 7 iterations, 820,319 um"
+cse_sixteenth_pass,cse,flavour pass tables,23.1,0,0.03,,,,c96ab6e,"run Z; round 2's route timed in every mode and corner: setup +23.1 at SS (shift +83.3), hold met at every corner (+0.03 at FF func, +2.6 capture, +5.9 shift); 7 slew pins at SS; 0 swaps; eco stage 8,221 s; final 1,167 s"
+cse_sixteenth_pass,cse,sign-off func,23.1,0,2.6,,64,,c96ab6e,"run Z full sign-off of signoff/cse.toml by make signoff: SIGNOFF FAIL, 25 passed, slack failed only on its stale pending row (removed; --only slack then passed 54 of 54); open drc (64 M4.S.2, tool row, sign-off 1.6d), clocks (port skew 60.9 ps at SS, 3 of 1,599; clock slew 77.0 ps at TT, 37 pins), electrical (7 slew pins at SS, worst 364.5 ps), record; IR 1.50%; 128.5 mW; estimates (tile views, typical-only bank)"
+cse_sixteenth_pass,cse_tile,sign-off,124.1,0,2.6,,0,,c96ab6e,"tile of the fifteenth pass, full sign-off in run Z's make signoff: SIGNOFF PASS, 28 items"
+cse_sixteenth_pass,cse,flat timing,23.1,0,-5.8,,,,c96ab6e,"run Z, make flat-timing: SS met in every mode (hold +17.1), shift met at FF (+0.9); func and capture hold at FF -5.7 and -5.8 (TNS -300.9, -311.6), worst paths input ports into ingress entries, budgets from the flat registers' mean arrival"
+cse_sixteenth_pass,cse,drop at 1.25 x heavier load,,,,,,,c96ab6e,"run Z, make ir-heavy after the sources mend: PASS, worst sum 1.193% (func VSS: top at the tiles 0.960% + tile 0.233%), top worst 1.843%; the first run in make signoff failed on the old sources file; estimate"
