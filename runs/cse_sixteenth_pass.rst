@@ -305,7 +305,10 @@ Drop at the heavier load
      - 0.136%
      - 1.174%
 
-**ir-heavy: PASS** (estimate: the bank's power is an assumed 5 mW).
+**ir-heavy: PASS** (estimate: the bank's power is an assumed 5 mW). Its
+negative run, ``make ir-heavy-negative`` with the renamed option, still
+fails the top fed from one bump per rail (96.5% in func and 103.5% in
+shift on VDD) and so passes.
 
 Flat timing
 ~~~~~~~~~~~

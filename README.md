@@ -196,7 +196,7 @@ it). It runs the lock check, the function group of the sign-off command
 with coverage and mutants at both levels, the tile through global
 placement, `signoff run --early` on both levels, the floorplan and scan
 check, the four-state runs and the negative test of each of the project's
-own checks, and the lock-step RTL comparison with its negative run. It took 18 minutes on 6 threads in a clean clone with an empty HOME, beside the route stage of the top (commit `8b34d0c`, 18 passed, 0 failed).
+own checks, and the lock-step RTL comparison with its negative run. It took 22 minutes on 6 threads in a clean clone with an empty HOME (commit `1da1903`, 18 passed, 0 failed).
 
 The project needs these tools on the machine: the sign-off command
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Yosys
