@@ -339,8 +339,12 @@ count from the registers' mean clock arrival (sign-off's
 ``at_mean_arrival``), and in the flat netlist that mean takes in the
 tiles' flops: the chosen reference pin arrives at 396.3 ps at FF, where
 the top's sign-off, with the tiles as blocks, reads a mean of 440.2 ps and
-meets these paths. Whether the other failing endpoints are all port paths
-was not read. The row ``flat-timing`` in ``signoff/pending`` holds these
+meets these paths. The report of paths through the tiles' pins (five a
+mode) starts at FF with ``scan_in[24]`` into tile 6's ``act_data[0]``
+register, -2.2 ps in func and capture, another input port path, and
+goes on at +0.8 ps and more, so every bank read into a tile meets hold
+at FF by at least 0.8 ps. Whether the other failing endpoints are all
+port paths was not read. The row ``flat-timing`` in ``signoff/pending`` holds these
 figures.
 
 What this pass leaves
